@@ -1,0 +1,222 @@
+Crowfoot-OFE interface
+======================
+
+This document gives what is seen at the ports and registers of ``ofe_top``, and
+at the ports of ``ofe_tile``, fully enough to verify the block from. The
+arithmetic and the job sequence are in :doc:`specification`.
+
+Clocks
+------
+
+``clk_core`` runs at 1.44 GHz (694 ps). ``clk_cfg`` runs at 720 MHz (1388 ps)
+from the same source. Both rise together, and every ``clk_cfg`` edge is a
+``clk_core`` edge. The two are timed as synchronous clocks. Only the register
+block (``ofe_axil_regs``) runs on ``clk_cfg``.
+
+Top-level ports
+---------------
+
+==========================  ====  =====  =========  ============================
+port                        dir   width  clock      meaning
+==========================  ====  =====  =========  ============================
+``clk_core``                in    1                 core clock
+``clk_cfg``                 in    1                 register clock
+``rst_core_n``              in    1      async      core reset, active low
+``rst_cfg_n``               in    1      async      register and AXI4-Lite reset
+``isp_valid``               in    1      clk_core   ISP beat valid
+``isp_data``                in    128    clk_core   ISP beat
+``isp_last``                in    1      clk_core   last beat of a packet
+``isp_ready``               out   1      clk_core   intake takes the beat
+``npu_valid``               out   1      clk_core   flow beat valid
+``npu_data``                out   128    clk_core   flow beat
+``npu_last``                out   1      clk_core   last beat of the flow
+``npu_ready``               in    1      clk_core   NPU takes the beat
+``axi_awvalid``             in    1      clk_cfg    write address valid
+``axi_awready``             out   1      clk_cfg
+``axi_awaddr``              in    12     clk_cfg
+``axi_awprot``              in    3      clk_cfg    ignored
+``axi_wvalid``              in    1      clk_cfg
+``axi_wready``              out   1      clk_cfg
+``axi_wdata``               in    32     clk_cfg
+``axi_wstrb``               in    4      clk_cfg    byte enables
+``axi_bvalid``              out   1      clk_cfg
+``axi_bready``              in    1      clk_cfg
+``axi_bresp``               out   2      clk_cfg    OKAY or SLVERR
+``axi_arvalid``             in    1      clk_cfg
+``axi_arready``             out   1      clk_cfg
+``axi_araddr``              in    12     clk_cfg
+``axi_arprot``              in    3      clk_cfg    ignored
+``axi_rvalid``              out   1      clk_cfg
+``axi_rready``              in    1      clk_cfg
+``axi_rdata``               out   32     clk_cfg
+``axi_rresp``               out   2      clk_cfg    OKAY or SLVERR
+``irq``                     out   1      clk_cfg    any enabled event flag set
+``test_mode``               in    1      static     1 in scan test
+``scan_en``                 in    1      shift      scan shift enable
+``scan_in``                 in    8      shift      ``clk_core`` chains
+``scan_out``                out   8      shift
+``scan_cfg_in``             in    1      shift      ``clk_cfg`` chain
+``scan_cfg_out``            out   1      shift
+==========================  ====  =====  =========  ============================
+
+Every output is driven straight from a register. The scan outputs are tied
+low in the RTL and take the chains' last flops after scan insertion.
+
+Streams
+~~~~~~~
+
+Both streams transfer a beat on a rising ``clk_core`` edge with valid and ready
+high. A valid beat is held, with its data and last, until it is taken.
+``isp_ready`` may depend on nothing but registers.
+
+Registers
+---------
+
+Word addresses; the low two bits of an address are ignored. An access to an
+address that is not listed returns SLVERR, and a read of one returns 0.
+
+======  ================  ====  ===========  ==========================================
+addr    name              type  reset        fields
+======  ================  ====  ===========  ==========================================
+0x000   ``ID``            RO    0x0FE10100   block identifier
+0x004   ``CONTROL``       RW    0            [0] START (write 1, reads 0), [1] INIT_FLOW
+0x008   ``STATUS``        RO    0            [0] BUSY, [1] CORE_RESET
+0x00C   ``EVENTS``        W1C   0            [0] DONE, [1] START_REFUSED, [2] ABORTED,
+                                             [3] ISP_SHORT, [4] ISP_LONG, [5] ISP_DROP,
+                                             [6] NPU_CUT
+0x010   ``IRQ_ENABLE``    RW    0            [6:0], one bit for each event
+0x014   ``WARPS``         RW    2            [3:0]
+0x018   ``ITERATIONS``    RW    5            [7:0]
+0x01C   ``TAU_THETA``     RW    6827         [15:0]
+0x020   ``THETA``         RW    19661        [15:0]
+0x024   ``LAMBDA_THETA``  RW    1475         [15:0]
+======  ================  ====  ===========  ==========================================
+
+``irq`` is ``|(EVENTS & IRQ_ENABLE)``, from a register.
+
+Tile ports
+----------
+
+The tile's ports carry an edge suffix: ``_w_i``, ``_w_o`` on the west edge and
+``_e_i``, ``_e_o`` on the east edge. Every link output is driven from a
+register and every link input goes first into a register.
+
+==================  ====  =====  ==============================================
+port                dir   width  meaning
+==================  ====  =====  ==============================================
+``clk_core``        in    1      clock
+``tile_id``         in    4      this tile's index, tied at the top
+``rst_w_n``         in    1      synchronised core reset from the west
+``rst_e_n``         out   1      the same, one register later, to the east
+``test_mode``       in    1
+``scan_en``         in    1
+``cmd_w_i``         in    24     command chain in
+``cmd_e_o``         out   24     command chain out, three registers later
+``ld_w_i``          in    270    load chain in
+``ld_e_o``          out   270    load chain out, one register later
+``ul_e_i``          in    257    unload chain in
+``ul_w_o``          out   257    unload chain out, one register later
+``halo_w_i``        in    *      new duals of the west neighbour's column 7
+``halo_e_o``        out   *      new duals of column 7
+``halo_e_i``        in    *      old flow of the east neighbour's column 0
+``halo_w_o``        out   *      old flow of column 0
+``scan_w_i``        in    8      eastbound scan segments in
+``scan_e_o``        out   8      eastbound scan segments out
+``scan_e_i``        in    8      westbound scan segments in
+``scan_w_o``        out   8      westbound scan segments out
+``mem0_addr``       out   8      state macro 0
+``mem0_ce``         out   1
+``mem0_we``         out   1
+``mem1_addr``       out   8      state macro 1
+``mem1_ce``         out   1
+``mem1_we``         out   1
+``mem_wd``          out   256    write data, shared by both macros
+``mem0_rd``         in    256    read data of macro 0
+``mem1_rd``         in    256    read data of macro 1
+==================  ====  =====  ==============================================
+
+The halo widths and their cycle-level timing are given in the tile section of
+:doc:`specification`.
+
+Bit order of the chains: ``cmd`` is {valid, op[2:0], arg[19:0]} with valid in
+bit 23; ``ld`` is {valid, macro, tile[3:0], address[7:0], word[255:0]} with
+valid in bit 269; ``ul`` is {valid, word[255:0]} with valid in bit 256.
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low, and must be held for at least
+three cycles of their clock. Each is asserted and released inside the block
+through a two-flop synchroniser of its own clock, and the logic behind it resets
+synchronously. In test mode (``test_mode`` = 1) the synchronisers are bypassed.
+At power-up both resets must be asserted together, and they must both be
+asserted on leaving test mode.
+
+Every ready and valid output is gated by the same synchronised reset register
+that resets the logic behind it, so no transfer completes on the edge where that
+logic resets. The exceptions are the NPU output register, ``npu_valid``,
+``npu_last`` and the intake's open-packet bit, which reset only while both
+synchronised resets are asserted.
+
+Core reset alone (``rst_core_n``)
+   The engine is cleared and ``isp_ready`` is held low. A job that was running
+   or a START that was pending ends, and ABORTED is set. A beat on offer at
+   the NPU port stays offered until it is taken, then no further beat of that
+   flow is sent and NPU_CUT is set. If the intake had a packet open, it discards
+   beats up to and including the next ``isp_last`` once the reset ends and sets
+   ISP_DROP. If no packet was open, the next packet is taken normally. The
+   registers keep their values, STATUS.CORE_RESET reads 1, and a START written
+   meanwhile is refused with START_REFUSED.
+
+Configuration reset alone (``rst_cfg_n``)
+   ``rst_cfg_n`` is the AXI4-Lite interface reset and must be asserted together
+   with the master's. Every AXI4-Lite ready and valid output is held low, and the
+   registers and event flags return to their reset values. A running job
+   finishes with its latched parameters. BUSY follows the core's own busy level,
+   which is sampled again after the reset, and a START is refused until that
+   level has been sampled. An event that the core raises while the
+   configuration reset is asserted is lost.
+
+START and BUSY
+--------------
+
+A START write (CONTROL bit 0) is taken when BUSY is 0, STATUS.CORE_RESET is 0
+and the core level has been sampled since the last configuration reset. Otherwise
+it is refused and START_REFUSED is set. BUSY reads 1 from the cycle after the
+START write that is taken, so a STATUS read right after START shows BUSY.
+BUSY is a pending START or the core's own busy level. A core reset clears the
+pending START. The core sees the START as a four-phase level handshake, never
+as a toggle.
+
+Events
+------
+
+Each event flag in EVENTS is sticky. The core holds each of its events for two
+``clk_core`` cycles, so that a ``clk_cfg`` edge always sees it. A set and a
+write-one-to-clear of the same flag in the same cycle leave the flag set.
+
+Requests that meet
+------------------
+
+AXI4-Lite
+   The slave takes one write and one read at a time. ``axi_awready`` and
+   ``axi_wready`` are independent; a write is performed when both its address
+   and data have been taken, and the next write is not taken until its response
+   has been accepted. A read and a write performed in the same cycle to the
+   same register return the value before the write. The order of a write and a
+   read taken in different cycles is the order in which they are performed.
+
+ISP intake
+   A packet is ended by ``isp_last``. A first frame must have 384 beats, a
+   second frame 768 and an initial flow 1,536. A packet whose ``isp_last``
+   comes early is a short frame: it is ended there, ISP_SHORT is set, and the
+   next packet is taken as the same frame again. A packet whose last expected
+   beat has no ``isp_last`` is a long frame: the beats after it are discarded up
+   to and including ``isp_last``, ISP_LONG is set, and the next packet is taken
+   as the same frame again. ``isp_ready`` is high only while a job expects a
+   packet or the intake discards.
+
+NPU output
+   The flow packet ends with ``npu_last`` on beat 1,535. Flow words are
+   unloaded from the tiles only against free entries of the output buffer, so
+   any stall of ``npu_ready`` loses nothing.

@@ -1,0 +1,255 @@
+Crowfoot-OFE specification
+==========================
+
+Crowfoot-OFE solves dense TV-L1 optical flow on a 96 x 64 pixel window of one
+pyramid level. It takes two frames from the ISP on a 128-bit stream, runs a set
+number of warp passes, each followed by a set number of iterations, and sends
+the flow to the NPU on a second 128-bit stream. Registers sit behind a 32-bit
+AXI4-Lite slave. The block is built on ASAP7 at 1.44 GHz as two levels: the top
+level ``ofe_top`` and twelve instances of the hardened tile ``ofe_tile``.
+
+This document fixes the arithmetic, the data formats, the job sequence and every
+cycle-level rule that the reference model, the RTL and the testbench share. The
+ports and registers are listed in :doc:`interface`. The floorplan, clocking and
+budgets are derived in :doc:`plan`.
+
+Window and stripes
+------------------
+
+The window has ``W = 96`` columns and ``H = 64`` rows. Tile ``k`` (0 to 11) owns
+the stripe of columns ``8k`` to ``8k + 7``. Column ``x`` and row ``y`` always
+refer to the whole window.
+
+The second frame is held with a 16-pixel margin on every side, as a 128 x 96
+buffer. Buffer column ``X`` holds window column ``X - 16`` and buffer row ``Y``
+holds window row ``Y - 16``.
+
+Number formats
+--------------
+
+Every value is a two's-complement or unsigned integer with a stated number of
+fraction bits, written ``sN.F`` or ``uN.F`` (N bits in all, F of them fraction).
+
+Rounding
+   ``rshift(a, k)`` divides ``a`` by ``2**k`` and rounds to nearest, with ties
+   away from zero for both signs: ``sign(a) * floor((abs(a) + 2**(k-1)) / 2**k)``
+   for ``k > 0``, and ``a * 2**(-k)`` for ``k <= 0``.
+
+Saturation
+   ``sat(a, N)`` clamps ``a`` to ``[-2**(N-1), 2**(N-1) - 1]`` and
+   ``usat(a, N)`` to ``[0, 2**N - 1]``.
+
+Every rounded result is rounded first and saturated after.
+
+Pixel state
+~~~~~~~~~~~
+
+Each pixel has a 128-bit state. A 256-bit state word holds the pixels of columns
+``2j`` (bits 127:0) and ``2j + 1`` (bits 255:128) of one stripe row, at address
+``4 * y + j`` of a tile's state macro.
+
+=========  ========  ======  ===============================================
+bits       field     format  meaning
+=========  ========  ======  ===============================================
+14:0       ``u1``    s15.10  flow in x, pixels
+29:15      ``u2``    s15.10  flow in y, pixels
+40:30      ``pu1``   s11.9   dual of ``u1``, x component
+51:41      ``pu2``   s11.9   dual of ``u1``, y component
+62:52      ``pv1``   s11.9   dual of ``u2``, x component
+73:63      ``pv2``   s11.9   dual of ``u2``, y component
+84:74      ``gx``    s11.2   warped gradient in x
+95:85      ``gy``    s11.2   warped gradient in y
+111:96     ``rho0``  s16.1   data-term offset
+127:112    ``thr``   u16.1   threshold, lambda * theta * abs(grad)**2
+=========  ========  ======  ===============================================
+
+The flow range is plus or minus 16 pixels, the 16-pixel margin of the second
+frame, so ``u1`` and ``u2`` saturate at ``sat(., 15)``.
+
+Job parameters
+~~~~~~~~~~~~~~
+
+==================  ======  =========  ==========================================
+parameter           format  reset      meaning
+==================  ======  =========  ==========================================
+``TAU_THETA``       u16.13  6827       tau / theta (0.8333)
+``THETA``           u16.16  19661      theta (0.3)
+``LAMBDA_THETA``    u16.16  1475       lambda * theta (0.0225)
+``WARPS``           u4      2          warp passes a job (0 acts as 1)
+``ITERATIONS``      u8      5          iterations after each warp pass
+``INIT_FLOW``       u1      0          initial flow follows the frames on the ISP stream
+==================  ======  =========  ==========================================
+
+The core latches the parameters when it takes the START. Writes during a job
+change the next job only.
+
+Reciprocal square root
+----------------------
+
+``rsqrt(x, F)`` takes an unsigned integer ``x > 0`` that stands for
+``x * 2**-F`` (F even) and returns a mantissa ``y`` (u17.16) and an exponent
+``e`` with ``1/sqrt(x * 2**-F)`` close to ``y * 2**-16 * 2**-e``. The same unit,
+``ofe_rsqrt``, serves every use in the lane.
+
+1. Normalise. Let ``L`` be the bit length of ``x``. Choose the even shift
+   ``s = 2 * floor((24 - L) / 2)`` (negative for a long ``x``), and let
+   ``m = x * 2**s`` if ``s >= 0``, else ``floor(x / 2**-s)``. Then ``m`` lies
+   in ``[2**22, 2**24)`` and stands for a value in ``[1, 4)`` with 22 fraction
+   bits. The exponent is ``e = 11 - (s + F) / 2``, so that
+   ``x * 2**-F = m * 2**-22 * 4**e``.
+2. Look up. ``i = floor(m / 2**18)`` lies in 16 to 63.
+   ``y0 = TABLE[i] = round(2**16 / sqrt((i + 0.5) / 16))``, rounded to nearest
+   with ties up. The table has 48 entries of 17 bits.
+3. Newton step. ``a = rshift(y0 * y0, 16)`` (u.16),
+   ``b = rshift(m * a, 16)`` (u.22), ``c = 3 * 2**22 - b`` (s.22, always
+   positive for this table), ``y = rshift(y0 * c, 23)``.
+
+The table and the step give about 13 correct bits. The unit test compares the
+RTL with the model for every ``m`` at the top 12 bits of each table interval and
+for 2**16 random inputs.
+
+Iteration
+---------
+
+One iteration updates every pixel of the window once. In the formulas, ``c`` is
+1 for the x flow (``u1`` with duals ``pu1``, ``pu2``) and 2 for the y flow
+(``u2`` with ``pv1``, ``pv2``). All inputs are the state at the start of the
+iteration, except where a new dual is named.
+
+Dual step
+~~~~~~~~~
+
+For each flow component, with ``u`` its value at the pixel, ``uE`` at
+``(x + 1, y)`` and ``uS`` at ``(x, y + 1)``, and ``p1``, ``p2`` its duals:
+
+* ``d1 = uE - u`` for ``x < 95``, else 0. ``d2 = uS - u`` for ``y < 63``,
+  else 0.
+* ``q1 = sat(p1 + rshift(TAU_THETA * d1, 14), 14)``, and ``q2`` alike with
+  ``p2`` and ``d2`` (s14.9).
+* At ``x = 95``, ``q1 = 0``. At ``y = 63``, ``q2 = 0``. These are the window's
+  Neumann borders: the dual normal to the border is held at zero.
+* ``n2 = q1 * q1 + q2 * q2`` (u.18). If ``n2 <= 2**18`` the new duals are
+  ``q1`` and ``q2``. Otherwise ``(y, e) = rsqrt(n2, 18)`` and each new dual is
+  ``rshift(q * y, 16 + e)``.
+
+Thresholding step
+~~~~~~~~~~~~~~~~~
+
+With ``u1``, ``u2`` the flow at the start of the iteration:
+
+* ``rho = rho0 * 2**11 + gx * u1 + gy * u2`` (s.12, exact).
+* ``g2 = gx * gx + gy * gy`` (u.4) and ``T = thr * 2**11`` (u.12).
+* If ``rho < -T``: ``vc = uc + rshift(LAMBDA_THETA * gc, 8)``.
+* If ``rho > T``: ``vc = uc - rshift(LAMBDA_THETA * gc, 8)``.
+* Otherwise, if ``g2 = 0``: ``vc = uc``.
+* Otherwise: ``(y, e) = rsqrt(g2, 4)``, ``s = rshift(y * y, 16)`` (u.16),
+  ``r = rshift(rho, 11)`` (s.1),
+  ``w = sat(rshift(r * s, 2 * e - 3), 22)`` (s22.20, the value
+  ``rho / g2``), and ``vc = uc - rshift(w * gc, 12)``.
+
+Here ``gc`` is ``gx`` for ``c = 1`` and ``gy`` for ``c = 2``. ``vc`` is kept
+unsaturated (s17.10).
+
+Flow step
+~~~~~~~~~
+
+With the new duals ``p1``, ``p2`` of the pixel, ``p1W`` of ``(x - 1, y)`` and
+``p2N`` of ``(x, y - 1)``:
+
+* ``div = p1 - p1W + p2 - p2N`` (s.9), where ``p1W = 0`` at ``x = 0`` and
+  ``p2N = 0`` at ``y = 0``.
+* ``uc_new = sat(vc + rshift(THETA * div, 15), 15)``.
+
+The pixel's new state word keeps ``gx``, ``gy``, ``rho0`` and ``thr``, and
+carries the new flow and the new duals.
+
+Warp pass
+---------
+
+A warp pass recomputes ``gx``, ``gy``, ``rho0`` and ``thr`` of every pixel from
+the frames at the current flow, and keeps the flow and duals. In the first warp
+pass of a job without ``INIT_FLOW`` the flow and duals are taken as zero and
+nothing is read from the state macros.
+
+For pixel ``(x, y)`` with flow ``u1``, ``u2``, first frame ``I0`` and second
+frame buffer ``I1``:
+
+* ``X = clamp((x + 16) * 1024 + u1, 0, 126 * 1024 + 1023)`` and
+  ``Y = clamp((y + 16) * 1024 + u2, 0, 94 * 1024 + 1023)`` (u.10).
+* ``X0 = X >> 10``, ``fx = X & 1023``, ``Y0 = Y >> 10``, ``fy = Y & 1023``.
+* ``a = I1[Y0][X0]``, ``b = I1[Y0][X0 + 1]``, ``c = I1[Y0 + 1][X0]``,
+  ``d = I1[Y0 + 1][X0 + 1]``. The clamp keeps the patch inside the buffer.
+* ``top = a * 1024 + (b - a) * fx`` and ``bot = c * 1024 + (d - c) * fx``
+  (s.10), and ``iw = top * 1024 + (bot - top) * fy`` (s.20).
+* ``gx = rshift((b - a) * (1024 - fy) + (d - c) * fy, 8)`` and
+  ``gy = rshift((c - a) * (1024 - fx) + (d - b) * fx, 8)`` (s11.2).
+  The gradient is the bilinear patch's own, so at a clamped position it is the
+  gradient of the patch at the clamp.
+* ``r12 = rshift(iw, 8) - I0[y][x] * 4096 - gx * u1 - gy * u2`` (s.12) and
+  ``rho0 = sat(rshift(r12, 11), 16)``.
+* ``thr = usat(rshift(LAMBDA_THETA * (gx * gx + gy * gy), 19), 16)``.
+
+``gx`` and ``gy`` need no saturation: their magnitude is at most 1020.
+
+Job sequence
+------------
+
+A job runs these phases in order:
+
+1. Load. The ISP intake takes the first frame (384 beats), then the second
+   frame (768 beats), then, with ``INIT_FLOW``, the initial flow (1,536 beats).
+   The initial flow is written into state macro 0 of every tile, with zero
+   duals and zero data terms.
+2. Warp pass and iterations, ``WARPS`` times. Each warp pass reads the current
+   state macro of every tile and writes the other one. Each iteration then reads
+   the current macro and writes the other. The iterations of one warp pass run
+   back to back.
+3. Output. The flow is unloaded from the current macro of every tile and sent to
+   the NPU (1,536 beats).
+
+The job then raises DONE. The throughput targets are at most 600 cycles an
+iteration and 6,400 cycles a warp pass, measured by the testbench as described
+in :doc:`interface`.
+
+Stream formats
+--------------
+
+Frames arrive in raster order, 16 pixels a beat, the leftmost pixel in bits 7:0.
+The first frame has 6 beats a row and the second 8. A flow beat (initial flow
+in, result out) holds four pixels of one stripe row: pixel ``i`` in bits
+``32i + 31 : 32i``, ``u1`` sign-extended in the low half and ``u2`` in the high
+half. Flow beats go in tile-major order: tile 0's stripe row by row, two beats
+a row (columns 0 to 3, then 4 to 7), then tile 1, and so on. An initial flow
+value is saturated to ``sat(., 15)`` on intake.
+
+Tile links
+----------
+
+The top drives three chains through the row of tiles. Each is registered in every
+tile, so a signal from the top reaches tile ``k`` after ``k + 1`` registers
+(load chain) or ``3k + 3`` registers (command chain).
+
+Command chain (``cmd``, eastbound, 24 bits: valid, op[2:0], arg[19:0])
+
+=====  ===========  =====================================================
+op     name         arg
+=====  ===========  =====================================================
+1      ``PARAM``    [17:16] select (0 TAU_THETA, 1 THETA, 2 LAMBDA_THETA),
+                    [15:0] value
+2      ``ITERATE``  [7:0] count, [8] macro read first
+3      ``UNLOAD``   [19:16] tile, [15:8] address, [0] macro
+=====  ===========  =====================================================
+
+Load chain (``ld``, eastbound, 270 bits): valid, macro, tile[3:0],
+address[7:0], word[255:0]. The tile whose id matches writes the word into the
+named macro one cycle after the word passes its input register.
+
+Unload chain (``ul``, westbound, 257 bits): valid, word[255:0]. The tile named by
+an ``UNLOAD`` reads the word and puts it on the chain in place of the idle
+input from its east neighbour. The top issues ``UNLOAD`` commands
+in stripe order, tile by tile, so words from a nearer tile never meet words from
+a farther one.
+
+An ``ITERATE`` runs ``count`` iterations back to back, the first reading the
+named macro, each later one reading the macro that the previous one wrote. The
+top issues no other command to that tile until the iterations are done.

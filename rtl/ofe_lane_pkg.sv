@@ -1,0 +1,11 @@
+// Lane pipeline depths
+
+package ofe_lane_pkg;
+
+  // Cycles from front_valid_i to front_valid_o
+  localparam int FRONT_LATENCY = 16;
+
+  // Cycles from back_valid_i to back_valid_o
+  localparam int BACK_LATENCY = 2;
+
+endpackage

@@ -1,0 +1,68 @@
+# Crowfoot-OFE top level: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# twice the estimate of 25,000 cells outside the tiles
+cells = 50000
+
+# the top's share of the 3% static drop per rail
+[limits]
+ir_drop_pct = 2.5
+
+# signals up to M7, supply grid on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# functional clocks, synchronous at 2:1
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.694
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 1.388
+uncertainty_ns = [0.008, 0.020]
+
+# scan shift at 200 MHz on both clock ports
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+# ISP pixel stream
+[[timing.port]]
+name = "isp_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+
+# NPU flow stream
+[[timing.port]]
+name = "npu_*"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+# AXI4-Lite registers
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+# SRAM power assumed for the static drop, added to what Liberty states
+[power]
+macro_mw.fakeram7_256x256 = 4.0
+macro_mw.fakeram_256x64 = 1.5
+
+# array throughput
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 600
+
+[[goal]]
+figure = "bench_warp_cycles"
+max = 6400
