@@ -1,0 +1,264 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: pin and area counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below has its failing case, its severity, the
+fix now in the plan, and the test or run that covers it. A second reading of the
+plan added the cases R2-1 to R2-4.
+
+The column "status" says whether the covering test or run exists in this
+repository yet. "bench" names a run of the top-level testbench (see the
+testbench's own README), and "flow" a stage or script of the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 6 24 24 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-01
+     - The new duals of column 7 reach the east neighbour 3 to 5 cycles after
+       its column 0 flow step needs them, on every row, because column 7 is six
+       cycles into a row and the tiles start only three cycles apart.
+     - high
+     - Every tile defers its column 0 flow step and its word 0 write by one row
+       (8 cycles), which leaves the link a spare cycle.
+     - Bench compares every flow word with the model, which includes columns 8,
+       16, ..., 88 on every row. Flat timing of all eleven boundaries.
+     - bench: yes. Flat timing: open.
+   * - DR-02
+     - The westbound flow of row r+1 overwrites a single receive register one
+       cycle before the dual step of row r reads it.
+     - medium
+     - The receiver keeps two entries, selected by row parity.
+     - Same comparison of the boundary columns.
+     - bench: yes
+   * - DR-03
+     - One reciprocal square root unit a tile against three uses a pixel halves
+       the rate (about 1,024 cycles an iteration).
+     - medium
+     - Two ``ofe_rsqrt`` units a lane, each used twice a pixel.
+     - Workload figure ``iteration_cycles`` within 600. Unit test of
+       ``ofe_rsqrt`` against the model over its input range.
+     - yes
+   * - DR-04
+     - ``LANES`` = 1 gives about 1,060 cycles an iteration, over the limit.
+     - medium
+     - 1 is a size variant only. 2 is delivered.
+     - Iteration figure at ``LANES`` = 2.
+     - yes
+   * - DR-05
+     - A START carried as a toggle fires by itself, or is lost, when one domain
+       resets alone. Two STARTs while busy cancel.
+     - high
+     - Four-phase level handshake. The core acts on nothing while either side
+       is in reset. A START while busy or in reset is refused and flagged. BUSY
+       is set by the START write.
+     - Bench: each reset alone after a START, on both phases of ``clk_cfg``.
+       START while busy. START in the first cycle after each reset.
+     - bench
+   * - DR-06
+     - A reset asserted asynchronously mid-cycle lets ``isp_ready`` or
+       ``axi_awready`` complete a handshake on the edge where the logic behind
+       it resets, so the beat or write is lost.
+     - high
+     - Resets are asserted and released through synchronisers, and every ready
+       and valid output is gated by the synchronised reset register.
+     - Bench: each reset asserted at several points of a cycle under traffic.
+     - bench
+   * - DR-07
+     - A configuration reset alone with a write half done pairs W with the
+       wrong AW, or leaves B or R pending.
+     - high
+     - ``rst_cfg_n`` is the AXI4-Lite interface reset, asserted with the
+       master's.
+     - Bench: configuration reset with AW taken and W pending, then an access
+       in the first cycle after release.
+     - bench
+   * - DR-08
+     - A core reset at ISP beat 300 of 768, or a frame one beat short or long,
+       shifts every later frame. A core reset during an NPU stall drops
+       ``npu_valid`` without a handshake.
+     - high
+     - Beat counts per packet checked against ``isp_last``. After a long frame
+       or a reset inside a packet the intake discards up to ``isp_last`` and
+       flags it. The NPU beat on offer holds until taken.
+     - Bench: short, long and missing-``isp_last`` frames, core reset mid-frame
+       and during an NPU stall.
+     - bench
+   * - DR-09
+     - The unload chain has no back-pressure, so flow words are lost when
+       ``npu_ready`` falls.
+     - high
+     - ``ofe_npu_tx`` issues unload requests only against free entries of a
+       buffer that covers the round trip.
+     - Bench: NPU with random and long stalls, every flow word checked.
+     - bench
+   * - DR-10
+     - At the margin clamp the bilinear patch reads column 128 or row 96,
+       outside the buffer.
+     - medium
+     - The sample position is clamped to [0, 126 + 1023/1024] by
+       [0, 94 + 1023/1024]. The gradient at a clamped position is the patch's.
+     - Model and bench: flows of plus and minus 16, 16.5 and 31.9 px at all
+       four edges.
+     - bench, model
+   * - DR-11
+     - A 14-bit ``rho0`` and a 10-bit threshold saturate at ordinary strong
+       edges.
+     - high
+     - Flow clamped to 16 px in 15 bits. ``rho0`` and the threshold have 16
+       bits each.
+     - Model and bench: full-scale gradient with flow at the margin.
+     - bench, model
+   * - DR-12
+     - ``clk_cfg`` had no insertion budget, so every cfg-to-core hold fails by
+       about 480 ps. A branch matched with delay cells tracks badly across
+       corners.
+     - high
+     - The ``clk_cfg`` tree and the west-end branch are matched to the trunk
+       with the same wire and repeaters, within 30 ps at both corners.
+     - Sign-off timing in ``func`` at both corners. Own script reporting the
+       skew between the clocks at the crossing registers.
+     - open (clock tree)
+   * - DR-13
+     - The 560 ps stage budget left out the 5% derate.
+     - medium
+     - About 500 ps of logic a stage with LVT scan flops.
+     - Placed timing at the slow corner with scan flops, OCV and uncertainty.
+     - flow
+   * - DR-14
+     - Hold between adjacent tiles needs about 65 ps at the fast corner and the
+       blocked channel leaves no room to pad.
+     - high
+     - 70 ps of hold margin on every tile link input, edge registers matched,
+       hold repair with the kit's delay cells.
+     - Flat timing of all eleven boundaries. The tile's own hold run with that
+       margin.
+     - tile constraints. Flat timing: open.
+   * - DR-15
+     - About 7,000 flops a tile put 82 x 86 um at about 74% utilization.
+     - medium
+     - The outline is set from the first synthesis with scan flops in.
+     - Own utilization check on the placed tile. Cell count at first synthesis.
+     - flow
+   * - DR-16
+     - The first warp pass reads flow and duals that nothing wrote.
+     - high
+     - A job starts from zero flow and duals, or from an initial flow. The first
+       warp pass reads nothing unwritten.
+     - Bench: first job from random memory, back-to-back jobs.
+     - bench
+   * - DR-17
+     - Registers behind a closed clock gate miss a synchronous reset.
+     - high
+     - The clock-gate wrapper ORs the synchronised reset into its enable.
+     - Gate simulation from random starts. Four-state reset simulation.
+     - wrapper. Gate simulation: open.
+   * - DR-18
+     - In back-to-back iterations row 63 would use the next iteration's row 0,
+       and row 0 the stale duals of row 63.
+     - medium
+     - Row 63 uses the bottom border and row 0 zero duals above.
+     - Bench: several back-to-back iterations compared with the model.
+     - bench
+   * - DR-19
+     - A one-cycle core event can fall between ``clk_cfg`` edges. A
+       write-one-to-clear in the cycle of a new event loses it. STATUS read
+       right after START shows idle.
+     - medium
+     - Core events held two cycles. Set wins over clear. BUSY set by the START
+       write.
+     - Bench: events on both phases of ``clk_cfg``, clear in the cycle of a set,
+       STATUS right after START.
+     - bench
+   * - DR-20
+     - Rounding after saturation wraps at full scale, and negative ties can
+       round toward zero.
+     - low
+     - Round to nearest with ties away from zero, then saturate.
+     - Model unit tests. Directed vectors at full scale and negative ties.
+     - model, unit tests
+   * - DR-21
+     - A warp write-back into the macro being unloaded collides on the single
+       port.
+     - medium
+     - The warp pass writes the other macro of the pair.
+     - Bench: warp pass with stream stalls. Workload ``warp_cycles`` within
+       6,400.
+     - bench
+   * - DR-22
+     - A stock tree takes about 500 ps of insertion over the 1.11 mm to the
+       farthest tile, plus 200 ps in the tile, against 646 ps.
+     - high
+     - The trunk is built by script on double-width M6 and M7 with inverter
+       repeaters.
+     - Own insertion and skew script on the routed top, at both corners.
+     - open (clock tree)
+   * - DR-23
+     - The macros' 50 ps input hold needs about four buffers on each of 276
+       inputs a tile.
+     - high
+     - Each macro pair is clocked 60 to 100 ps before its tile's north-edge
+       registers.
+     - Sign-off hold at the fast corner at the top. Hold-buffer share script.
+     - open (clock tree)
+   * - DR-24
+     - The kit's Liberty gives both macro sizes about 4 mW, and a 1.0%/2.0%
+       split of the drop leaves the top short.
+     - medium
+     - 0.5% in the tile and 2.5% at the top. The specification's macro powers
+       are added to Liberty's. Feed points at the SoC's bumps.
+     - Sign-off ``ir`` at both levels.
+     - open (routing)
+   * - DR-25
+     - A path from an input port to an output port has 54 ps (streams) or
+       168 ps (AXI4-Lite) after both port budgets.
+     - low
+     - Every top-level output comes straight from a register.
+     - Sign-off timing in ``func``. The early check on the placed top.
+     - flow
+   * - R2-1
+     - A short frame followed by a good frame: discarding up to the next
+       ``isp_last`` throws away the good frame. A core reset between frames
+       discards the next whole frame.
+     - high
+     - A short frame ends at its own ``isp_last``. The intake discards only
+       after a long frame or after a reset that found a packet open. The
+       open-packet bit survives a core reset alone.
+     - Bench: short frame then a good frame. Core reset between frames and in
+       mid-frame.
+     - bench
+   * - R2-2
+     - ``npu_valid`` must both fall and hold during a core reset, and has no
+       defined power-up value.
+     - high
+     - The NPU beat, ``npu_valid`` and the packet state reset only when both
+       synchronised resets are asserted.
+     - Bench: core reset during an NPU stall. Four-state simulation from
+       power-up.
+     - bench
+   * - R2-3
+     - Port delays have no stated clock reference, while port registers sit
+       about 620 ps behind the clock pin.
+     - high
+     - Port budgets count from the mean clock arrival at the port registers.
+       The integration notes give that latency for each corner, and the SoC
+       balances its own port registers to it.
+     - Sign-off port budgets and port skew in ``func``.
+     - constraints
+   * - R2-4
+     - BUSY stays 1 after a core reset alone and blocks every later START. A
+       configuration reset alone clears BUSY while the job runs on.
+     - high
+     - BUSY is a pending START or the core's own busy level. A core reset
+       clears the pending START. After a configuration reset no START is taken
+       until the core level has been sampled.
+     - Bench: each reset alone in mid-job, then a START.
+     - bench

@@ -1,0 +1,201 @@
+Crowfoot-OFE implementation plan
+================================
+
+Crowfoot-OFE is built on ASAP7 as two levels. The top level, ``ofe_top``, holds
+the register block, the job sequencer, the ISP intake, the twelve frame macros,
+the warp unit, the flow output and the 24 state macros. Twelve instances of the
+hardened tile, ``ofe_tile``, sit in one row under their state macros. This
+document derives the floorplan, the clocking and the budgets. The arithmetic and
+the cycle-level rules are in :doc:`specification`, the ports and registers in
+:doc:`interface`.
+
+Units
+-----
+
+=====  ==================  ===================================================
+level  unit                job
+=====  ==================  ===================================================
+top    ``ofe_axil_regs``   AXI4-Lite slave and register file, on ``clk_cfg``
+top    ``ofe_seq``         job sequencer and command chain
+top    ``ofe_isp_rx``      ISP stream intake
+top    ``ofe_frame_buf``   12 frame macros with bank decode
+top    ``ofe_warp``        warp unit, one pixel a cycle
+top    ``ofe_npu_tx``      flow output stream
+tile   ``ofe_tile_seq``    command feedthrough, addresses, macro select
+tile   ``ofe_tile_chain``  load and unload chain stages
+tile   ``ofe_lane``        dual step, thresholding and flow step, two a tile
+tile   ``ofe_rsqrt``       reciprocal square root, two a lane
+tile   ``ofe_halo``        boundary-column exchange
+=====  ==================  ===================================================
+
+SRAMs, clock gates and synchronisers sit behind the wrappers
+``ofe_sram_256x256``, ``ofe_sram_256x64``, ``ofe_clk_gate`` and ``ofe_sync``.
+
+Throughput
+----------
+
+A tile reads one state word and writes one every two cycles, so its 256 words
+take 512 cycles an iteration. Each lane takes a pixel every other cycle and
+needs three reciprocal square roots a pixel, so each lane has two ``ofe_rsqrt``
+units, each used twice a pixel. Back-to-back iterations overlap without a gap,
+so the iteration time approaches 512 cycles plus the tile stagger and the
+pipeline tail divided by the number of iterations, against the limit of 600.
+
+A warp pass unloads each tile's words in stripe order, one pixel a cycle:
+6,144 cycles plus the round trip of the chains (about 50 cycles) and the gaps
+at tile changes (about 4 cycles each), against the limit of 6,400.
+
+With ``LANES`` = 1 one lane takes every pixel, and an iteration takes about
+1,060 cycles. That size misses the iteration limit and is not delivered.
+
+Clocks
+------
+
+``clk_core`` (694 ps) and ``clk_cfg`` (1,388 ps) come from one source and rise
+together. They are timed as synchronous clocks, so no asynchronous crossing
+exists inside the block. Only the register block runs on ``clk_cfg``.
+
+The clock enters at the west edge. The top builds a trunk to the row centre and
+splits it in halves down to each tile's clock pin at the middle of its north
+edge, in the strip of top-level rows between the macro row and the tile row.
+The path to the farthest tile pin is at least 1.11 mm. The trunk is therefore
+built by script on double-width M6 and M7 with inverter repeaters. The west-end
+logic and the ``clk_cfg`` registers get branches of matched delay, built from
+the same wire and repeaters, so that they track the trunk across corners.
+
+================================  ==========
+budget at the slow corner         value
+================================  ==========
+insertion to a tile clock pin     420 ps
+insertion inside a tile           200 ps
+total insertion                   620 ps (limit 646 ps)
+skew inside a tile                60 ps
+skew across the block             120 ps
+skew between adjacent tiles       25 ps
+``clk_cfg`` against ``clk_core``  30 ps
+================================  ==========
+
+Each tile's state macros are clocked from that tile's branch, 60 to 100 ps
+before the tile's north-edge registers. The read path from a macro to a tile
+register has about 330 ps of setup slack to give, and the early clock covers
+the macros' 50 ps input hold without buffers.
+
+Tile links and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every inter-tile signal is registered on both sides of the channel with no logic
+between. The channel is a hard placement blockage, so the top cannot pad a link,
+and each tile's link inputs carry 70 ps of hold margin at the fast corner:
+
+=========================================================  =====
+item                                                       ps
+=========================================================  =====
+skew between adjacent tiles                                25
+5% derate on the unshared branches (worst, tiles 5 and 6)  24
+hold uncertainty                                           8
+flat timing against the tile alone                         5
+east and west edge registers of one tile                   at most 10
+total                                                      about 70
+=========================================================  =====
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner a stage has 694 ps less 20 ps of uncertainty, 78 ps of LVT
+scan-flop clock-to-output, 33 ps of setup and the 5% derate on the rest, which
+leaves about 500 ps of logic.
+
+The read path from a state macro to a tile register is budgeted as 240 ps of
+derated clock-to-output, 60 ps of wire and buffers, 35 ps of setup and 20 ps of
+uncertainty, so its register takes the read data with no logic in front.
+
+Resets and test
+---------------
+
+Each reset is asserted and released through a two-flop synchroniser of its own
+clock and resets the logic synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The tile reset enters each tile on its west edge and passes
+east one register a tile. Full scan uses mux-D scan flops, swapped in after the
+floorplan. The ASAP7 scan flop has only an inverted output, so the chains
+invert. Each of the eight ``clk_core`` chains runs from ``scan_in[i]`` through
+the top's flops, east through one segment of every tile, turns at tile 11 and
+returns west through a second segment of every tile to ``scan_out[i]``. One
+chain serves ``clk_cfg``. Shift runs at 200 MHz on both clock ports.
+
+Floorplan
+---------
+
+================================  ===========================================
+region                            size
+================================  ===========================================
+tile outline                      82 x 100 um in the first plan, set from the
+                                  first synthesis with scan flops in, at 64%
+                                  utilization
+tile pitch and channel            86 um, with a 4 um channel under a hard
+                                  placement blockage
+state macro pair above a tile     82 um wide: two 33.25 um macros and a
+                                  15.5 um pin channel
+strip between macros and tiles    8 um of top-level rows
+west end                          120 um wide, full height
+die                               about 1,154 x 196 um, aspect 5.9
+================================  ===========================================
+
+The die width is the west end (120 um) plus twelve tile pitches (1,032 um). Its
+height is the state macro (84 um) plus the strip (8 um) plus the tile (100 um)
+and a margin.
+
+The state macros sit in a row above their tiles. ASAP7 is a FinFET kit, so a
+macro may be mirrored but never turned by 90 degrees, and the kit's 256 x 256
+macro keeps its pins on a long vertical edge. The two macros of a pair face
+their pins into the 15.5 um channel between them (left macro at R180, right at
+MX), with clock, address and enables at the south end, next to the strip. Their
+nets run down on M5 and M7 over the macros, which block only M1 to M4, and
+enter the tile's north edge on M3 and M5. This departs from the specification's
+south-facing macro pins, which no orientation of this macro can give.
+
+Tile links use M4 pins on the east and west edges, each east pin at the same
+offset as its west twin. The west end holds the second-frame banks in two
+columns of four macros facing the warp unit, the first-frame macros in a third
+column beside the ISP intake, and the register block beside the west-edge pins.
+The ISP pins sit over the west end on the north edge, the NPU pins on the south
+edge.
+
+================  ========  =====================================
+tile edge         pins      layer
+================  ========  =====================================
+west and east     about 650 each  M4, two tracks a pin
+north             about 800  M3 and M5
+================  ========  =====================================
+
+Layers and power
+----------------
+
+Tiles route on M1 to M5 and carry their supply straps and pins on M5. The top
+routes signals up to M7 and its grid on M8 and M9, with straps down to the
+tiles' M5, the macros' M4 and the rows of the strip and the west end.
+
+The static drop limit of 3% a rail is shared between the levels, because their
+drops add: 0.5% in the tile, which is fed over its M5 straps, and 2.5% at the
+top, which carries about 1.9 W/mm2 across the die. The top's feed points are the
+SoC's bumps over the block, not every strap. Sign-off adds the specification's
+4 mW for each 256 x 256 macro and 1.5 mW for each 256 x 64 macro to the power
+that the kit's Liberty gives, so its drop is never kinder than the
+specification's assumption.
+
+Budgets
+-------
+
+=====================  ============================================  ==========
+item                   plan                                          limit
+=====================  ============================================  ==========
+tile cells             26,000                                        52,000
+top cells              25,000 outside the tiles                      50,000
+tile flops             about 7,000                                   none
+tile area              about 5,200 um2 of cells, 8,200 um2 at 64%    64% util.
+hold buffers           under 7% of cell area                         7%
+SLVT cells             at most 28% of cells                          28%
+=====================  ============================================  ==========
+
+The tile holds about 7,000 flops because all 128 bits of a pixel ride about 30
+cycles from read to write (the macro has no write mask), plus about 2,000 link
+and macro registers.
