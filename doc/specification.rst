@@ -76,7 +76,7 @@ parameter           format  reset      meaning
 ``THETA``           u16.16  19661      theta (0.3)
 ``LAMBDA_THETA``    u16.16  1475       lambda * theta (0.0225)
 ``WARPS``           u4      2          warp passes a job (0 acts as 1)
-``ITERATIONS``      u8      5          iterations after each warp pass
+``ITERATIONS``      u8      5          iterations after each warp pass (0: none)
 ``INIT_FLOW``       u1      0          initial flow follows the frames on the ISP stream
 ==================  ======  =========  ==========================================
 
@@ -104,9 +104,10 @@ Reciprocal square root
    ``b = rshift(m * a, 16)`` (u.22), ``c = 3 * 2**22 - b`` (s.22, always
    positive for this table), ``y = rshift(y0 * c, 23)``.
 
-The table and the step give about 13 correct bits. The unit test compares the
-RTL with the model for every ``m`` at the top 12 bits of each table interval and
-for 2**16 random inputs.
+The table and the step give at least 11.4 correct bits (worst relative error
+3.53e-4, at the bottom of the first table interval) and 14.9 on average. The
+unit test compares the RTL with the model for every value of the top 12 bits of
+``m``, with the low 12 bits all clear and all set, and for 2**16 random inputs.
 
 Iteration
 ---------
@@ -148,7 +149,7 @@ With ``u1``, ``u2`` the flow at the start of the iteration:
   ``rho / g2``), and ``vc = uc - rshift(w * gc, 12)``.
 
 Here ``gc`` is ``gx`` for ``c = 1`` and ``gy`` for ``c = 2``. ``vc`` is kept
-unsaturated (s17.10).
+unsaturated (s17.10, enough for any state that a warp pass writes).
 
 Flow step
 ~~~~~~~~~
@@ -179,6 +180,9 @@ frame buffer ``I1``:
 * ``X0 = X >> 10``, ``fx = X & 1023``, ``Y0 = Y >> 10``, ``fy = Y & 1023``.
 * ``a = I1[Y0][X0]``, ``b = I1[Y0][X0 + 1]``, ``c = I1[Y0 + 1][X0]``,
   ``d = I1[Y0 + 1][X0 + 1]``. The clamp keeps the patch inside the buffer.
+  Because the flow is held to ``sat(., 15)``, the clamp never changes a
+  position that the engine produces, and an initial flow beyond 16 px is
+  saturated on intake instead.
 * ``top = a * 1024 + (b - a) * fx`` and ``bot = c * 1024 + (d - c) * fx``
   (s.10), and ``iw = top * 1024 + (bot - top) * fy`` (s.20).
 * ``gx = rshift((b - a) * (1024 - fy) + (d - c) * fy, 8)`` and
@@ -217,8 +221,8 @@ Stream formats
 Frames arrive in raster order, 16 pixels a beat, the leftmost pixel in bits 7:0.
 The first frame has 6 beats a row and the second 8. A flow beat (initial flow
 in, result out) holds four pixels of one stripe row: pixel ``i`` in bits
-``32i + 31 : 32i``, ``u1`` sign-extended in the low half and ``u2`` in the high
-half. Flow beats go in tile-major order: tile 0's stripe row by row, two beats
+``32i + 31 : 32i``, ``u1`` in the low half and ``u2`` in the high half, each
+sign-extended to 16 bits. Flow beats go in tile-major order: tile 0's stripe row by row, two beats
 a row (columns 0 to 3, then 4 to 7), then tile 1, and so on. An initial flow
 value is saturated to ``sat(., 15)`` on intake.
 
