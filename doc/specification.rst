@@ -107,7 +107,8 @@ Reciprocal square root
 The table and the step give at least 11.4 correct bits (worst relative error
 3.53e-4, at the bottom of the first table interval) and 14.9 on average. The
 unit test compares the RTL with the model for every value of the top 12 bits of
-``m``, with the low 12 bits all clear and all set, and for 2**16 random inputs.
+``m``, with the low 12 bits all clear and all set, and for 2**16 random inputs,
+and sweeps every normalised mantissa (2**23 values).
 
 Iteration
 ---------
@@ -148,8 +149,9 @@ With ``u1``, ``u2`` the flow at the start of the iteration:
   ``w = sat(rshift(r * s, 2 * e - 3), 22)`` (s22.20, the value
   ``rho / g2``), and ``vc = uc - rshift(w * gc, 12)``.
 
-Here ``gc`` is ``gx`` for ``c = 1`` and ``gy`` for ``c = 2``. ``vc`` is kept
-unsaturated (s17.10, enough for any state that a warp pass writes).
+Here ``gc`` is ``gx`` for ``c = 1`` and ``gy`` for ``c = 2``. ``vc`` is
+saturated to ``sat(., 17)`` (s17.10). The saturation never changes the new flow,
+because ``vc`` beyond 16 px saturates the flow step's result either way.
 
 Flow step
 ~~~~~~~~~
