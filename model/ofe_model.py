@@ -136,6 +136,11 @@ def threshold_case(u1, u2, gx, gy, rho0, thr):
 
 
 def threshold_step(u1, u2, gx, gy, rho0, thr, lambda_theta):
+    v1, v2 = threshold_relaxed(u1, u2, gx, gy, rho0, thr, lambda_theta)
+    return sat(v1, 17), sat(v2, 17)
+
+
+def threshold_relaxed(u1, u2, gx, gy, rho0, thr, lambda_theta):
     rho = rho0 * 2048 + gx * u1 + gy * u2
     g2 = gx * gx + gy * gy
     limit = thr * 2048
