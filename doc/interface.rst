@@ -116,10 +116,10 @@ port                dir   width  meaning
 ``ld_e_o``          out   270    load chain out, one register later
 ``ul_e_i``          in    257    unload chain in
 ``ul_w_o``          out   257    unload chain out, one register later
-``halo_w_i``        in    *      new duals of the west neighbour's column 7
-``halo_e_o``        out   *      new duals of column 7
-``halo_e_i``        in    *      old flow of the east neighbour's column 0
-``halo_w_o``        out   *      old flow of column 0
+``halo_w_i``        in    22     new {pv1, pu1} of the west neighbour's column 7
+``halo_e_o``        out   22     new {pv1, pu1} of column 7
+``halo_e_i``        in    30     old {u2, u1} of the east neighbour's column 0
+``halo_w_o``        out   30     old {u2, u1} of column 0
 ``scan_w_i``        in    8      eastbound scan segments in
 ``scan_e_o``        out   8      eastbound scan segments out
 ``scan_e_i``        in    8      westbound scan segments in
@@ -135,7 +135,7 @@ port                dir   width  meaning
 ``mem1_rd``         in    256    read data of macro 1
 ==================  ====  =====  ==============================================
 
-The halo widths and their cycle-level timing are given in the tile section of
+The cycle-level timing of the halo links is given in the section Tile schedule of
 :doc:`specification`.
 
 Bit order of the chains: ``cmd`` is {valid, op[2:0], arg[19:0]} with valid in

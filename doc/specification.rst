@@ -259,3 +259,127 @@ a farther one.
 An ``ITERATE`` runs ``count`` iterations back to back, the first reading the
 named macro, each later one reading the macro that the previous one wrote. The
 top issues no other command to that tile until the iterations are done.
+
+Tile schedule
+-------------
+
+A tile reads its 256 state words in address order, one every two cycles, and
+writes each new word into the other macro in the cycles between the reads.
+Lane 0 takes the even pixel of a word and lane 1 the odd one. The dual step of
+row ``y`` needs the flow of row ``y + 1``, so a row is worked on while the next
+row is read. Word 0 of each row (columns 0 and 1) waits one row for the west
+neighbour's column 7 duals, so the words of a row are written in the order 1,
+2, 3, 0, and word 0 takes the write slot of word 0 of the row below. The
+iterations of one ``ITERATE`` follow each other without a gap. The first read of
+iteration ``n + 1`` comes two cycles after the last read of iteration ``n``, and
+every word is written long before the next iteration reads it. Row 0 always takes
+zero duals from above and row 63 the window border below, whatever word the
+overlap leaves in the read register. These figures hold for ``LANES`` = 2, the
+only size of ``ofe_tile`` that is built.
+
+In the tables, ``t0`` is the cycle in which the ``ITERATE`` is on the tile's
+``cmd_w_i``. Word ``i = 256n + 4y + j`` is word ``j`` of row ``y`` in iteration
+``n``, and ``Y = 64n + y`` counts rows across the iterations. ``F`` and ``B``
+are ``ofe_lane_pkg::FRONT_LATENCY`` and ``BACK_LATENCY``, and
+``A = (F + B) mod 2``. With the present lane ``F`` = 10, ``B`` = 2 and ``A`` =
+0.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+=============================  =================================================
+cycle                          access
+=============================  =================================================
+``t0 + 4 + 2i``                read of word ``i`` (address ``4y + j``) from
+                               macro ``m(n)``
+``t0 + 17 + F + B + A + 2i``   write of word ``i`` into the other macro, for
+                               ``j`` = 1, 2 and 3
+``t0 + 25 + F + B + A + 2i``   write of word ``i`` into the other macro, for
+                               ``j`` = 0
+=============================  =================================================
+
+``m(0)`` is bit 8 of the ``ITERATE`` argument and ``m(n)`` alternates from one
+iteration to the next. A read has ``ce`` = 1 and ``we`` = 0, and a write has
+both at 1 with its word on ``mem_wd`` in the same cycle. Reads fall on even
+offsets from ``t0`` and writes on odd ones, so they never meet on a macro. The
+last write, of word 0 in row 63 of the last iteration, is in cycle
+``t0 + 512 * count + ITERATE_TAIL``.
+
+Halo links
+~~~~~~~~~~
+
+Each halo output comes straight from a register, and each halo input goes
+straight into one. A value stays on an output for eight cycles, one row.
+
+=============  =====  ==========================================  ===============================
+port           width  contents                                    cycles
+=============  =====  ==========================================  ===============================
+``halo_w_o``   30     ``{u2, u1}`` of column 0 in row ``Y`` at    ``t0 + 7 + 8Y`` to
+                      the start of its iteration, as state bits   ``t0 + 14 + 8Y``
+                      29:0
+``halo_e_o``   22     new ``{pv1, pu1}`` of column 7 in row       ``t0 + 22 + F + 8Y`` to
+                      ``Y``, ``pv1`` in bits 21:11                ``t0 + 29 + F + 8Y``
+``halo_e_i``   30     the east neighbour's ``halo_w_o``           used as it is in
+                                                                  ``t0 + 14 + 8Y``
+``halo_w_i``   22     the west neighbour's ``halo_e_o``           used as it is in
+                                                                  ``t0 + 22 + F + 8Y``
+=============  =====  ==========================================  ===============================
+
+To model a neighbour, you drive ``halo_e_i`` and ``halo_w_i`` as another tile
+would that took the same ``ITERATE`` three cycles later (east) or earlier
+(west). The tile then uses ``halo_e_i`` four cycles after the east neighbour's
+value appears and three before it changes, and ``halo_w_i`` three cycles after
+the west neighbour's value appears and four before it changes. Tile 0 ignores
+``halo_w_i`` and takes zero duals west of column 0. Tile 11 ignores
+``halo_e_i`` and applies the border at column 95. Their window-edge outputs are
+driven as in any other tile.
+
+Chains
+~~~~~~
+
+In this table ``t`` is the cycle in which the item is on the tile's input.
+
+======================================================  =========================
+event                                                   cycle
+======================================================  =========================
+command on ``cmd_e_o``                                  ``t + 3``
+``PARAM`` value in use                                  from ``t + 3``
+load word on ``ld_e_o``                                 ``t + 1``
+load word written into the named macro (named tile)     ``t + 2``
+``UNLOAD`` read of the named macro (named tile)         ``t + 3``
+unloaded word on ``ul_w_o`` (named tile)                ``t + 6``
+word from ``ul_e_i`` on ``ul_w_o`` (other tiles)        ``t + 1``
+``rst_w_n`` on ``rst_e_n``                              ``t + 1``
+======================================================  =========================
+
+From its ``ITERATE`` to the cycle of its last write a tile must receive no other
+command, no load word addressed to it and no ``UNLOAD`` that names it. A tile
+on the unload chain passes the east input on unchanged in every cycle except
+those in which it puts its own word on the chain. An ``ITERATE`` with count 0
+does nothing.
+
+Constants for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ofe_tile_pkg`` gives the figures that the sequencer of the top level is
+written against.
+
+======================  =====================  =======  ====================================
+constant                rule                   value    meaning
+======================  =====================  =======  ====================================
+``UNLOAD_LATENCY``      6                      6        ``UNLOAD`` on ``cmd_w_i`` to its
+                                                        word on ``ul_w_o``
+``ITERATE_TAIL``        ``17 + F + B + A``     29       ``ITERATE`` on ``cmd_w_i`` to the
+                                                        last write, less ``512 * count``
+``ITERATION_CYCLES``    512                    512      cycles of one iteration in a tile
+``WRITE_ALIGN``         ``A``                  0        extra cycle that keeps writes off
+                                                        the read cycles
+``HALO_DUAL_WIDTH``     22                     22       width of ``halo_e_o``, ``halo_w_i``
+``HALO_FLOW_WIDTH``     30                     30       width of ``halo_w_o``, ``halo_e_i``
+======================  =====================  =======  ====================================
+
+Tile ``k`` takes a command ``3k`` cycles after tile 0 and puts an unloaded word
+on the chain ``k`` registers east of tile 0. So the word of an ``UNLOAD`` that
+enters tile 0 in cycle ``t`` and names tile ``k`` leaves tile 0 in cycle
+``t + 4k + UNLOAD_LATENCY``, and ``count`` iterations end
+``512 * count + ITERATE_TAIL + 33`` cycles after the ``ITERATE`` enters tile 0.
