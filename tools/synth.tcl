@@ -1,0 +1,39 @@
+# Synthesis of one level
+
+# Read the slow libraries, the flops' Vt first
+set_thread_count $::env(THREADS)
+read_liberty {*}$::env(LIB_SLOW) {*}$::env(MACRO_LIBS_SLOW)
+read_lef {*}$::env(TECH_LEF) {*}$::env(SC_LEFS) {*}$::env(MACRO_LEFS)
+
+# Keep out cells without a scan twin and the platform's congested sizes
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Price SLVT cells higher than the default, so that they stay well under 28% of the cells
+set_layout_estimate -figures {leak_price 0.15}
+
+# Keep every register of the RTL, in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Name the reset inputs
+set_reset_inputs $::env(RESET_INPUTS)
+
+# Read the RTL, with hardened blocks as black boxes
+set rtl_options [list -top $::env(DESIGN)]
+foreach box $::env(BLACKBOXES) {
+  lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+
+# Read the functional constraints
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+# Build the netlist
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(BUILD)/1_synth_stages
+
+# Write the netlist and its reports
+report_results
+report_cell_usage > $::env(BUILD)/1_synth.cells
+report_checks -path_count 20 > $::env(BUILD)/1_synth.paths
+write_netlist $::env(BUILD)/1_synth.v

@@ -1,0 +1,26 @@
+# Tool commands
+
+# Synthesis
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= high
+export SYNTH_EFFORT
+
+# Place and route, scripted in OpenROAD's commands
+PNR = laypnr
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log
+
+# Setup repair option that changes only the cells of failing paths
+export REPAIR_FAILING_ONLY = -few_cells
+
+# Simulation, four-state
+SIM = poppy sim
+SIM_TOP = --top tb
+SIM_SEED = --seed
+
+# Equivalence
+EQUIV = eqcheck
+EQUIV_RUN = $(EQUIV) --config
+
+# Versions, part of every stage's content stamp
+TOOL_VERSIONS = $(SYNTH) --version; $(PNR) --version
