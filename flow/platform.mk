@@ -1,0 +1,46 @@
+# ASAP7 kit settings shared by both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Vt flavours, LVT first
+VT_TAGS = L R SL
+VT_NAMES = LVT RVT SLVT
+
+# Liberty of one corner: SS for setup, FF for hold
+cell_libs = $(foreach vt,$(VT_NAMES), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+export LIB_SLOW = $(strip $(call cell_libs,SS))
+export LIB_FAST = $(strip $(call cell_libs,FF))
+
+# Physical views
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export TRACKS_TCL = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE = asap7sc7p5t
+
+# Cells kept out of synthesis and repair. Flops are LVT only, and the plain flops are those with
+# an SDFH twin, so DFFHQx4, the falling-edge and set-reset flops and the latches stay out. The
+# x1p and xp sizes crowd the pins. Clock gates come only from the RTL.
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* \
+  DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+
+# SLVT cells, which must stay under 28% of the cells
+export SLVT_CELLS = *_ASAP7_75t_SL
+
+# Synthesis makes no scan flops: they are swapped in after the floorplan
+export SYNTH_DONT_USE = $(DONT_USE) SDF*
+
+# Port buffers, LVT so that they leave the SLVT share alone
+export PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Well taps and the rows kept clear around macros
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export MACRO_HALO ?= 2
