@@ -20,3 +20,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_e_o*", "scan_w_o*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Macro read data: derated clock-to-output of the early-clocked state macros
+[[timing.port]]
+name = "mem*_rd*"
+input_ns = [0.096, 0.279]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Macro write data, shared by both macros of the pair
+[[timing.port]]
+name = "mem_wd*"
+output_ns = [0.005, 0.185]
+load_ff = 35
+
+# Macro address and enables
+[[timing.port]]
+name = "mem*"
+output_ns = [0.005, 0.185]
+load_ff = 20
+
+# Tile index, tied at the top
+[[timing.port]]
+name = "tile_id*"
+modes = ["func"]
+input_ns = [0.0, 0.354]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["shift"]
+input_ns = [0.0, 2.507]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Tile links: the neighbour's register on the other side of the channel, with
+# the 70 ps hold margin of the links taken from the minimum input delay
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.045, 0.354]
+output_ns = [-0.025, 0.354]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.045, 2.507]
+output_ns = [-0.025, 2.507]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
