@@ -72,7 +72,8 @@
   "model": "model/ofe_model.py",
   "macros": [
     "fakeram7_256x256",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ofe_tile"
   ],
   "platform": "asap7",
   "flow": {
