@@ -220,3 +220,39 @@ NPU output
    The flow packet ends with ``npu_last`` on beat 1,535. Flow words are
    unloaded from the tiles only against free entries of the output buffer, so
    any stall of ``npu_ready`` loses nothing.
+
+Register access
+---------------
+
+A write changes each byte of the register whose ``axi_wstrb`` bit is set and
+keeps the others. START and the write-one-to-clear of EVENTS act only when byte
+0 is written. A write to ``ID`` or ``STATUS`` returns OKAY and changes nothing.
+A CONTROL write that carries START also writes INIT_FLOW, whether the START is
+taken or refused.
+
+A write is performed on the ``clk_cfg`` edge after the one that takes the later
+of its address and data, and ``axi_bvalid`` rises on that edge. A read is
+performed on the edge after the one that takes its address, and ``axi_rvalid``
+rises with it. The ready outputs rise on the second ``clk_cfg`` edge after
+``rst_cfg_n`` is released, so an access can be taken on the edge after that.
+
+Stream rates
+------------
+
+Frame beats are taken on consecutive cycles. Each initial-flow beat is written
+into the tiles as two state words, so ``isp_ready`` is low for one cycle after
+each flow beat that the intake keeps. ``isp_ready`` falls in the cycle after the
+last beat of the last packet of the load phase is taken.
+
+The NPU output loads a new beat in the cycle after the previous one is taken,
+so with ``npu_ready`` held high the flow leaves at one beat every other cycle.
+
+Event timing
+------------
+
+ISP_SHORT and ISP_LONG are set by the beat that shows the wrong length. ISP_DROP
+is set as the core reset ends, if a packet was open when it was asserted. A
+flow packet is open from its first beat on offer until its last beat is on
+offer, and NPU_CUT is set only for a flow that was open when the core reset was
+asserted. DONE is set when the NPU takes the last flow beat, on the same
+``clk_cfg`` edge on which BUSY falls.
