@@ -9,6 +9,7 @@ export SYNTH_EFFORT
 # Place and route, scripted in OpenROAD's commands
 PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log
+PNR_RUN_ROUTE = $(PNR) -exit -no_init -no_splash -threads $(ROUTE_THREADS) -log
 
 # Setup repair option that changes only the cells of failing paths
 export REPAIR_FAILING_ONLY = -few_cells
