@@ -5,6 +5,7 @@ SHELL = /bin/bash
 
 LEVEL ?= ofe_tile
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 BUILD = build/$(LEVEL)
 export LEVEL THREADS BUILD
 
@@ -22,6 +23,15 @@ PDN_VARS = $(LIB_VARS) PDN_TCL $(LEVEL_VARS)
 SCAN_VARS = $(LIB_VARS) SCAN_ENABLE
 PLACE_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE SLVT_CELLS \
   FLOW_FREE_PORTS PLACE_DENSITY SCAN_SEGMENTS PORT_BUFFER SETUP_MARGIN REPAIR_FAILING_ONLY
+CTS_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYERS \
+  DONT_USE SLVT_CELLS HOLD_CELLS FLOW_FREE_PORTS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR \
+  SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
+GRT_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT
+ROUTE_VARS = $(LIB_VARS) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_THREADS \
+  RCX_RULES DONT_USE HOLD_CELLS FLOW_FREE_PORTS SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
+FINAL_VARS = $(LIB_VARS) SDC_FUNC RC_TCL RCX_RULES
+GDS_VARS = TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
+VIEW_VARS = SDC_FUNC RCX_RULES FLOW_FREE_PORTS MACRO_LIBS_SLOW MACRO_LIBS_FAST
 
 # Run a stage only when the content of its inputs has changed, not their dates.
 # $(1) output, $(2) input files, $(3) settings, $(4) command. The stamp sits beside the output.
@@ -38,7 +48,8 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: synth floorplan pdn scan place picture check_floorplan clean_level
+.PHONY: synth floorplan pdn scan place cts grt route final views handoff picture picture_route \
+  check_floorplan clean_level
 
 # Synthesis
 synth:
@@ -58,9 +69,44 @@ scan: pdn
 place: scan
 	$(call stage,$(BUILD)/3_place.odb,flow/load.tcl flow/place.tcl flow/stitch.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/2_3_scan.odb,$(PLACE_VARS),$(PNR_RUN) $(BUILD)/3_place.log flow/place.tcl)
 
-# Picture of the placed level
+# Clock tree with setup and hold repair, then the SLVT and hold-buffer shares
+cts: place
+	$(call stage,$(BUILD)/4_cts.odb,flow/load.tcl flow/cts.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/3_place.odb,$(CTS_VARS),$(PNR_RUN) $(BUILD)/4_cts.log flow/cts.tcl)
+	python3 scripts/checks/cell_mix.py $(BUILD)/4_cts.def $(addprefix --lef ,$(MACRO_LEFS))
+
+# Global route, then detailed route and fill
+grt: cts
+	$(call stage,$(BUILD)/5_1_grt.odb,flow/load.tcl flow/global_route.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/4_cts.odb,$(GRT_VARS),$(PNR_RUN) $(BUILD)/5_1_grt.log flow/global_route.tcl)
+
+route: grt
+	$(call stage,$(BUILD)/5_2_route.odb,flow/load.tcl flow/detail_route.tcl $(SDC_FUNC) $(BUILD)/5_1_grt.odb,$(ROUTE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_2_route.log flow/detail_route.tcl)
+
+# Extraction, final timing, the final database and DEF, then the GDS
+final: route
+	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
+	$(call stage,$(BUILD)/6_final.gds,flow/gds.py $(BUILD)/6_final.def,$(GDS_VARS),klayout -zz -r flow/gds.py > $(BUILD)/6_final.gds.log 2>&1)
+	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS))
+
+# Abstract and timing views of a hardened level, each corner from a session of its own
+VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib
+views: final
+	$(call stage,$(BUILD)/7_views/$(DESIGN).lef,flow/abstract.tcl $(BUILD)/6_final.odb,TECH_LEF SC_LEFS,$(PNR_RUN) $(BUILD)/7_views.lef.log flow/abstract.tcl)
+	$(call stage,$(BUILD)/7_views/$(DESIGN)_slow.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_SLOW,VIEW_CORNER=slow $(PNR_RUN) $(BUILD)/7_views.slow.log flow/timing_view.tcl)
+	$(call stage,$(BUILD)/7_views/$(DESIGN)_fast.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_FAST,VIEW_CORNER=fast $(PNR_RUN) $(BUILD)/7_views.fast.log flow/timing_view.tcl)
+	$(call stage,$(BUILD)/7_views/$(DESIGN)_typical.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_TYPICAL,VIEW_CORNER=typical $(PNR_RUN) $(BUILD)/7_views.typical.log flow/timing_view.tcl)
+	@mkdir -p views
+	@for view in $(VIEWS); do cmp -s $(BUILD)/7_views/$$view views/$$view || { cp $(BUILD)/7_views/$$view views/$$view; echo "Updated views/$$view"; }; done
+
+# Everything that the top level takes from this one
+handoff: views
+	@ls -l $(addprefix views/,$(VIEWS)) $(addprefix $(BUILD)/6_final.,gds def v spef sdc)
+
+# Pictures of the placed and the routed level
 picture: place
-	$(call stage,$(BUILD)/3_place.png,flow/picture.tcl $(BUILD)/3_place.def,TECH_LEF SC_LEFS MACRO_LEFS,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/3_place.picture.log 2>&1)
+	$(call stage,$(BUILD)/3_place.png,flow/picture.tcl $(BUILD)/3_place.def,TECH_LEF SC_LEFS MACRO_LEFS,PICTURE=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/3_place.picture.log 2>&1)
+
+picture_route: final
+	$(call stage,$(BUILD)/6_final.png,flow/picture.tcl $(BUILD)/6_final.def,TECH_LEF SC_LEFS MACRO_LEFS,PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/6_final.picture.log 2>&1)
 
 # Floorplan and scan targets of the placed level
 CHECKED_DEF ?= $(BUILD)/3_place.def

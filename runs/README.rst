@@ -2,25 +2,42 @@ Runs
 ====
 
 Each row is a run that decided something. Slacks are in ps at the slow corner
-for setup and the fast corner for hold, with 5% OCV, the constraints'
-uncertainty and ideal clocks. Hold is before hold repair, which belongs to the
-clock tree stage. Overflow and DRC count wait for routing. The records beside
-this file give the cause, the fix and the report lines.
+for setup and the fast corner for hold, with 5% OCV and the constraints'
+uncertainty. Placement runs use ideal clocks, and their hold is before hold
+repair, which belongs to the clock tree stage. Later runs use the built tree,
+on placed wires (cts), global routes (grt) or extracted wires (route and
+final). Overflow counts the gcell edges over the capacity that global routing
+holds back, and DRC the router's violations. The records beside this file give
+the cause, the fix and the report lines.
 
-=========================  ===============  ======  =======  =====  ==========  ========  =====  =========  =====================
-run                        tile netlist     stage   outline  WNS    TNS         hold WNS  over-  DRC        placed cell area
-                                                                                          flow
-=========================  ===============  ======  =======  =====  ==========  ========  =====  =========  =====================
-``tile_outline`` (first)   37,427 cells,    place   82 x     +23.0  0           -42.9     none   none       6,153 um2, 69.9%
-                           6,776 flops              110
-``tile_slvt`` (barred)     37,427 cells,    place   82 x     +0.9   0           -42.9     none   none       6,256 um2, 71.1%
-                           6,776 flops              110
-``tile_slvt`` (live RTL)   37,327 cells,    place   82 x     -9.3   -98.4       -43.0     none   none       6,133 um2, 68.0%
-                           6,780 flops              112.6
-``tile_slvt`` (final)      37,327 cells,    place   82 x     +21.5  0           -43.0     none   none       6,128 um2, 67.9%
-                           6,780 flops              112.6
-=========================  ===============  ======  =======  =====  ==========  ========  =====  =========  =====================
+===========================  ===============  ======  =======  ======  ==========  ========  =====  =========  =====================
+run                          tile netlist     stage   outline  WNS     TNS         hold WNS  over-  DRC        placed cell area
+                                                                                             flow
+===========================  ===============  ======  =======  ======  ==========  ========  =====  =========  =====================
+``tile_outline`` (first)     37,427 cells,    place   82 x     +23.0   0           -42.9     none   none       6,153 um2, 69.9%
+                             6,776 flops              110
+``tile_slvt`` (barred)       37,427 cells,    place   82 x     +0.9    0           -42.9     none   none       6,256 um2, 71.1%
+                             6,776 flops              110
+``tile_slvt`` (live RTL)     37,327 cells,    place   82 x     -9.3    -98.4       -43.0     none   none       6,133 um2, 68.0%
+                             6,780 flops              112.6
+``tile_slvt`` (final)        37,327 cells,    place   82 x     +21.5   0           -43.0     none   none       6,128 um2, 67.9%
+                             6,780 flops              112.6
+``tile_clock_tree`` (LVT)    37,327 cells,    cts     82 x     +0.5    0           +5.1      none   none       6,538 um2, 72.9%
+                             6,780 flops              112.6
+``tile_clock_tree`` (SLVT)   37,327 cells,    cts     82 x     +1.2    0           +5.4      none   none       6,359 um2, 71.0%
+                             6,780 flops              112.6
+``tile_route`` (global)      37,327 cells,    grt     82 x     -33.6   -333.1      +2.3      19     none       6,359 um2, 71.0%
+                             6,780 flops              112.6
+``tile_route`` (first)       37,327 cells,    final   82 x     -1.9    -4.4        +1.9      19     0          6,359 um2, 71.0%
+                             6,780 flops              112.6
+``tile_route`` (repair)      37,327 cells,    final   82 x     +0.9    0           +4.2      19     0          6,397 um2, 71.4%
+                             6,780 flops              112.6
+===========================  ===============  ======  =======  ======  ==========  ========  =====  =========  =====================
 
 The first row missed the SLVT limit (38.9% of the cells) and the second row the
-utilization target (66.0% at the scan stage after the RTL grew). The last row
-passes ``make check_floorplan`` in full.
+utilization target (66.0% at the scan stage after the RTL grew). The last
+placement row passes ``make check_floorplan`` in full. The LVT clock tree
+missed the tile's insertion budget of 200 ps, and the first route missed setup
+by 1.9 ps after extraction. The last row is the delivered tile, whose
+sign-off of timing and layout kept +5.1 ps of setup and +3.8 ps of hold. Cell
+area from the clock tree on counts no fill or taps.

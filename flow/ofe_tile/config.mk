@@ -52,3 +52,21 @@ export SCAN_SEGMENTS = $(foreach i,0 1 2 3 4 5 6 7,scan_w_i[$(i)]:scan_e_o[$(i)]
 export FLOW_FREE_PORTS = scan_en test_mode
 export PLACE_DENSITY = 0.70
 export SETUP_MARGIN = 10
+
+# Clock tree
+# The tree is built of SLVT buffers, which the setup repair otherwise keeps out. With LVT ones it
+# took 205 to 225 ps from the clock pin at the slow corner, against the tile's 200 ps. The 6,780
+# flops sit behind 65 clock gates. A skew limit of 40 ps leaves 20 ps of the tile's 60 ps budget
+# for routing and on-chip variation.
+export CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 40
+
+# Clock nets take the default rule. The tile's branches are short, and the rule's double spacing
+# would take M4 and M5 tracks that the link pins and the supply straps already crowd.
+export CTS_NDR = none
+export HOLD_MARGIN = 5
+
+# Routing
+# Global routing holds back a quarter of each layer's tracks, as the platform does
+export GRT_ADJUSTMENT = 0.25
