@@ -12,6 +12,7 @@ export LEVEL THREADS BUILD
 include tools/tools.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
+include tests/tests.mk
 
 # Settings that each stage reads, part of its content stamp
 LIB_VARS = LIB_SLOW LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST

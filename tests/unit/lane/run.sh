@@ -59,16 +59,17 @@ for bench in rsqrt lane; do
   check "tb_$bench in Verilator" "$status" "$log"
 done
 
-# Run each bench in the four-state simulator
+# Run each bench in the four-state simulator that make names in SIM
+four_state=${SIM:?set SIM to the four-state simulator command, as make does}
 for bench in rsqrt lane; do
-  log="$build/poppy_$bench.log"
-  echo "run.sh: running tb_$bench in Poppy"
+  log="$build/four_state_$bench.log"
+  echo "run.sh: running tb_$bench in the four-state simulator"
   if [ "$bench" = rsqrt ]; then args=$rsqrt_args; else args=$lane_args; fi
   # shellcheck disable=SC2086
-  (cd "$root" && timeout 900 poppy sim -f "$list/$bench.f" --top "tb_$bench" --seed 1 $args) > "$log" 2>&1
+  (cd "$root" && timeout 900 $four_state -f "$list/$bench.f" --top "tb_$bench" --seed 1 $args) > "$log" 2>&1
   status=$?
   grep -E "PASS|FAIL|TEST" "$log"
-  check "tb_$bench in Poppy" "$status" "$log"
+  check "tb_$bench in the four-state simulator" "$status" "$log"
 done
 
 if [ "$failures" -eq 0 ]; then

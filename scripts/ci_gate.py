@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Flow results gate for continuous integration.
+
+Fails on negative slack or a router violation at the stage that the flow
+reached, unless signoff/pending lists the miss under the key that the failure
+prints. Seen to fail: a copy of 6_final.log with a negative setup WNS, and a
+route report with one marker.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def read_pending(path):
+    keys = {}
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key, _, reason = line.partition(" ")
+        keys[key] = reason.strip()
+    return keys
+
+
+def slack_from_final(log):
+    figures = {}
+    pattern = re.compile(r"^Corner (\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)")
+    for line in log.read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            corner = match.group(1)
+            figures[f"setup_{corner}"] = float(match.group(2))
+            figures[f"hold_{corner}"] = float(match.group(4))
+    return figures
+
+
+def slack_from_place(log):
+    figures = {}
+    for line in log.read_text().splitlines():
+        match = re.match(r"^worst slack max (-?[\d.]+)", line)
+        if match:
+            figures["setup_slow"] = float(match.group(1))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True, choices=["place", "final"])
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build) / args.level
+    pending = read_pending(pathlib.Path(args.pending))
+    misses = []
+
+    # Read the stage's slack
+    if args.stage == "final":
+        log = build / "6_final.log"
+    else:
+        log = build / "3_place.log"
+    if not log.exists():
+        print(f"ci_gate: FAIL, {log} is missing")
+        return 1
+    figures = slack_from_final(log) if args.stage == "final" else slack_from_place(log)
+    expected = ["setup_slow", "hold_slow", "setup_fast", "hold_fast"] if args.stage == "final" else ["setup_slow"]
+    for name in expected:
+        if name not in figures:
+            print(f"ci_gate: FAIL, no {name} figure in {log}")
+            return 1
+
+    # Judge slack; placement has ideal clocks and no hold repair yet, so only setup counts there
+    for name, value in sorted(figures.items()):
+        print(f"ci_gate: {args.level} {args.stage} {name} {value:+.1f} ps")
+        if value < 0:
+            misses.append((f"{args.level}_{args.stage}_{name}", f"{value:+.1f} ps"))
+
+    # Count the router's violations
+    if args.stage == "final":
+        report = build / "5_2_route.drc.rpt"
+        if not report.exists():
+            print(f"ci_gate: FAIL, {report} is missing")
+            return 1
+        markers = sum(1 for line in report.read_text().splitlines() if line.strip().startswith("violation type"))
+        print(f"ci_gate: {args.level} router violations {markers}")
+        if markers:
+            misses.append((f"{args.level}_route_drc", f"{markers} violations"))
+
+    # Compare the misses with the pending list
+    failed = False
+    for key, figure in misses:
+        if key in pending:
+            print(f"ci_gate: OPEN {key} {figure} (pending: {pending[key]})")
+        else:
+            print(f"ci_gate: FAIL {key} {figure}, not in {args.pending}")
+            failed = True
+    print("ci_gate: FAIL" if failed else "ci_gate: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
