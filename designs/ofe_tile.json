@@ -30,15 +30,23 @@
   "bench": {
     "top": "ofe_tile_tb",
     "files": [
+      "rtl/ofe_sram_256x256.sv",
+      "tb/macros/fakeram7_256x256.sv",
       "tb/tile/ofe_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile_mixed",
+      "tests/cases/tile_ties"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=iterate"
+      "+test=iterate +case=tile_mixed +tile=5",
+      "+test=iterate +case=tile_mixed +tile=0",
+      "+test=iterate +case=tile_mixed +tile=11",
+      "+test=iterate +case=tile_ties +tile=6 +macro=1 +seed=2",
+      "+test=narrow +case=tile_mixed +tile=5 +seed=3",
+      "+test=reset +case=tile_mixed +tile=0 +macro=1 +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
