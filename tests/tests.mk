@@ -1,6 +1,6 @@
 # Tests and continuous integration
 
-.PHONY: test model_test unit_test bench function early ci ci_flow_tile ci_flow_top
+.PHONY: test model_test unit_test bench tile_bench function early ci ci_flow_tile ci_flow_top
 
 SIGNOFF = signoff
 
@@ -19,7 +19,7 @@ unit_test:
 bench:
 	tests/run_bench.sh
 
-test: model_test unit_test bench
+test: model_test unit_test bench tile_bench
 
 # Check the design description, the locked limits and the testbench at both levels
 function:
@@ -47,3 +47,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) equiv LEVEL=ofe_tile
+
+# Run every run of the tile-alone testbench
+tile_bench:
+	tests/run_tile_bench.sh
