@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
 include tests/tests.mk
+include tools/equiv.mk
 
 # Settings that each stage reads, part of its content stamp
 LIB_VARS = LIB_SLOW LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST
