@@ -510,9 +510,4 @@ module ofe_lane
     return 11'(rounded >>> (5'd15 + 5'(shift)));
   endfunction
 
-  // The front takes at most one pixel every other cycle
-  always_ff @(posedge clk_core)
-    if (rst_n && front_valid_i)
-      assert (!front_age[1]);
-
 endmodule

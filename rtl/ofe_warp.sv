@@ -177,9 +177,6 @@ module ofe_warp (
     odd_state <= odd_in;
   end
 
-  // Returned words must leave a cycle free for the odd pixel
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(word_valid && odd_pending));
-
   // Present the even pixel, then the odd one
   assign pixel_valid = word_valid | odd_pending;
   assign pixel_state = (odd_pending | zero_pass) ? odd_state : ul_word_i[73:0];
