@@ -65,7 +65,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=stalls",
+      "+test=edges",
+      "+test=core_reset_isp",
+      "+test=core_reset_npu",
+      "+test=core_reset_job",
+      "+test=cfg_reset_axi",
+      "+test=cfg_reset_job"
     ]
   },
   "spec": "doc/specification.rst",
