@@ -27,7 +27,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ISP stream, clk_core
@@ -57,15 +57,17 @@ set_output_delay {*}$cfg_outside -max 600 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
 # Scan ports
-# Nothing drives or samples them in this mode, but the first and last flop of each chain are real
-# endpoints. They take the budget of their own clock's interface so that none is left unconstrained.
-set_input_delay {*}$core_outside -max 310 [get_ports {scan_in[*]}]
+# The chains carry data only in shift mode, where the tester times them. Here their first and last
+# links get 200 ps outside the block, less than a stream, because scan_in feeds tile 0 with no
+# register of the top between.
+set scan_outside 200
+set_input_delay {*}$core_outside -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 310 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$cfg_outside -max 600 [get_ports scan_cfg_in]
+set_input_delay {*}$cfg_outside -max $scan_outside [get_ports scan_cfg_in]
 set_input_delay {*}$cfg_outside -min 0 [get_ports scan_cfg_in]
-set_output_delay {*}$cfg_outside -max 600 [get_ports scan_cfg_out]
+set_output_delay {*}$cfg_outside -max $scan_outside [get_ports scan_cfg_out]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_cfg_out]
 
 # Asynchronous resets

@@ -28,7 +28,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Tester budget

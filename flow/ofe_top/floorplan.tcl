@@ -23,37 +23,27 @@ puts [format "floorplan: register band %.3f um, warp channel %.3f um, intake cha
 # Place the tiles and macros
 source flow/ofe_top/macros.tcl
 
-# Keep rows only in the west end and the strip
-# Rows outside the strip stop a halo short of tile 0, so that its west pins stay reachable.
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set west_sites [expr {int(($west_end - $::env(ROW_HALO)) / $site_width + 1e-6)}]
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  set bottom [ord::dbu_to_microns $row_y]
-  if {$bottom > $strip_y - 1e-6 && $bottom + $row_height < $macro_y + 1e-6} {
-    continue
-  }
-  set name [$row getName]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $west_sites $spacing
-}
-
-# Cut the rows around the frame macros
+# Cut the rows around the tiles and macros
+# No vertical halo is kept, so that the strip's rows stay whole between the tile row and the macros.
 cut_rows -halo_width_x $::env(ROW_HALO) -halo_width_y 0
+
+# Keep rows only in the west end and the strip
+# Pieces in the tile channels, the pin channels and east of the west end would hold no cell that
+# the plan puts there, so they are removed.
+set west_edge [ord::microns_to_dbu [expr {$core_x + $west_end}]]
+set strip_bottom [ord::microns_to_dbu $strip_y]
+set strip_top [ord::microns_to_dbu $macro_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $west_edge && ([$box yMin] < $strip_bottom || [$box yMax] > $strip_top)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Block the channels between the tiles
 # The links cross them as straight wires between registers, so nothing may be placed there.
-foreach tile $tile_order {
-  set east [ord::dbu_to_microns [[$tile getBBox] xMax]]
-  set next_west [expr {$east + $tile_pitch - $tile_width}]
-  create_blockage -region [list $east $core_y $next_west [expr {$core_y + $tile_row}]]
+foreach box $channels {
+  create_blockage -region $box
 }
 puts [format "floorplan: %d row pieces, %d channel blockages" [llength [$block getRows]] [llength [$block getBlockages]]]
 

@@ -26,7 +26,7 @@ proc instance_on_pin {inst pin master} {
   return ""
 }
 
-# Lowest origin at or above a height that puts a macro's M4 pins on tracks
+# Find the lowest origin at or above a height that puts a macro's M4 pins on tracks
 proc on_m4_tracks {bottom master orient} {
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
   lassign [$grid getGridPatternY 0] origin count step
@@ -80,7 +80,7 @@ while {[llength $tile_order] < [llength $tiles]} {
 # Place the tile row and the state macro pairs above it
 # The left macro of a pair is turned by 180 degrees and the right one mirrored about x, so that both
 # face their pins into the channel between them with clock, address and enables at the south end.
-set state_y [on_m4_tracks $macro_y $::env(STATE_MACRO) MX]
+set state_y [on_m4_tracks [expr {$macro_y + $macro_gap}] $::env(STATE_MACRO) MX]
 for {set index 0} {$index < [llength $tile_order]} {incr index} {
   set tile [lindex $tile_order $index]
   set tile_x [expr {$core_x + $west_end + $index * $tile_pitch}]

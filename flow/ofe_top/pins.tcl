@@ -19,7 +19,7 @@ proc port_bits {patterns} {
   return $bits
 }
 
-# First track of a layer at or after a position
+# Find the first track of a layer at or after a position
 proc next_track {layer position} {
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
   if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
