@@ -1,4 +1,4 @@
-include = "signoff/ofe_top.limits.toml"
+include = ["signoff/ofe_top.limits.toml", "signoff/ofe_top.bumps.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk_core", "clk_cfg"]]
@@ -37,3 +37,57 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*", "scan_cfg_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Stream handshakes that the locked entries do not cover
+[[timing.port]]
+name = "npu_ready"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "isp_ready"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+# Interrupt, timed as the AXI4-Lite outputs of the same block
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+# Scan ports are static in the functional mode; a budget keeps them timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+# Tester budget in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Resets enter through two-flop synchronisers of their own clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted and released through two-flop synchronisers"
+
+# In test mode the synchronisers are bypassed so that shift is controllable
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronisers; both resets are asserted on leaving test mode"
+
+[[rebuilt]]
+committed = "signoff/ofe_top.bumps.toml"
+built = "build/ofe_top/ofe_top.bumps.toml"
