@@ -128,21 +128,26 @@ Floorplan
 ================================  ===========================================
 region                            size
 ================================  ===========================================
-tile outline                      82 x 100 um in the first plan, set from the
-                                  first synthesis with scan flops in, at 64%
-                                  utilization
-tile pitch and channel            86 um, with a 4 um channel under a hard
+tile outline                      82 x 112.6 um, set from the first synthesis
+                                  (37,327 cells) with scan flops in, at 64%
+                                  utilization (82 x 100 um in the first plan)
+tile pitch and channel            86.4 um, with a 4.4 um channel under a hard
                                   placement blockage
 state macro pair above a tile     82 um wide: two 33.25 um macros and a
                                   15.5 um pin channel
-strip between macros and tiles    8 um of top-level rows
-west end                          120 um wide, full height
-die                               about 1,154 x 196 um, aspect 5.9
+strip between macros and tiles    8.1 um of top-level rows (30 rows)
+west end                          120.1 um wide, full height
+die                               1,161.2 x 209.5 um, aspect 5.5
 ================================  ===========================================
 
-The die width is the west end (120 um) plus twelve tile pitches (1,032 um). Its
-height is the state macro (84 um) plus the strip (8 um) plus the tile (100 um)
-and a margin.
+The die width is the west end (120.1 um) plus twelve tile pitches of 86.4 um
+(1,036.8 um) and a margin. The pitch is the macro pair's 82 um plus the channel,
+rounded up to the 0.432 um grid on which the sites, rows and M3 to M5 tracks all
+repeat, so that every tile's edge pins land on the top's tracks. The height is
+the tile (112.9 um in rows) plus the strip (8.1 um), the state macro row
+(84.2 um) and a 2.2 um margin on each side. The tile came out 12.6 um taller
+than planned because its 6,780 flops and two 14,600-cell lanes need
+9,020 um2 of core at 64%.
 
 The state macros sit in a row above their tiles. ASAP7 is a FinFET kit, so a
 macro may be mirrored but never turned by 90 degrees, and the kit's 256 x 256
@@ -188,10 +193,10 @@ Budgets
 =====================  ============================================  ==========
 item                   plan                                          limit
 =====================  ============================================  ==========
-tile cells             26,000                                        52,000
+tile cells             37,327 at first synthesis (26,000 planned)    52,000
 top cells              25,000 outside the tiles                      50,000
-tile flops             about 7,000                                   none
-tile area              about 5,200 um2 of cells, 8,200 um2 at 64%    64% util.
+tile flops             6,780 at first synthesis                      none
+tile area              5,231 um2 of cells, 9,020 um2 at 64%          64% util.
 hold buffers           under 7% of cell area                         7%
 SLVT cells             at most 28% of cells                          28%
 =====================  ============================================  ==========

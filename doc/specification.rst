@@ -217,6 +217,16 @@ The job then raises DONE. The throughput targets are at most 600 cycles an
 iteration and 6,400 cycles a warp pass, measured by the testbench as described
 in :doc:`interface`.
 
+Size
+----
+
+The tile has two lanes (``LANES`` = 2). The first synthesis of the tile gave
+37,327 cells and 6,780 flops, against the 26,000 cells first estimated. The two
+lanes take about 28,600 of them, because each lane holds about 14 multipliers
+of around 16 x 16 bits, pipelined for 694 ps. One lane would halve the array
+rate and miss the iteration limit, so the planned size is corrected to the
+measured figure rather than cut.
+
 Stream formats
 --------------
 
