@@ -18,6 +18,13 @@ export REPAIR_FAILING_ONLY = -few_cells
 SIM = poppy sim
 SIM_TOP = --top tb
 SIM_SEED = --seed
+SIM_TOP_OPTION = --top
+SIM_OPTIONS = --threads $(THREADS)
+SIM_NETLIST_OPTIONS = -nospecify
+SIM_VERILATE = poppy verilate
+
+# Static timing of the project's own checks, in the place-and-route tool
+TIMER = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # Equivalence
 EQUIV = eqcheck
