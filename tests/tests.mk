@@ -51,3 +51,29 @@ ci:
 # Run every run of the tile-alone testbench
 tile_bench:
 	tests/run_tile_bench.sh
+
+# Project checks of what sign-off does not measure
+CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
+FLAT_INPUTS = TOP_NETLIST=build/ofe_top/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=build/ofe_top/6_final.spef \
+  TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
+
+.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift checks
+
+xcheck:
+	$(CHECK_SIM) scripts/checks/xcheck.sh
+
+xcheck_netlist:
+	$(CHECK_SIM) scripts/checks/xcheck.sh --netlist build/ofe_top/1_synth.v --netlist build/ofe_tile/6_final.v
+
+flat_timing clock_tree:
+	status=0; for corner in slow fast; do $(FLAT_INPUTS) CORNER=$$corner $(TIMER) scripts/checks/$@.tcl || status=1; done; exit $$status
+
+clock_tree_tile:
+	status=0; for corner in slow fast; do LEVEL=ofe_tile TILE_NETLIST=build/ofe_tile/6_final.v TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_tile.func.sdc CORNER=$$corner $(TIMER) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
+
+scan_shift:
+	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist build/ofe_top/6_final.v --netlist build/ofe_tile/6_final.v
+
+# Run every project check; each runs even if an earlier one fails
+checks:
+	status=0; for check in xcheck clock_tree_tile clock_tree flat_timing scan_shift; do $(MAKE) $$check || status=1; done; exit $$status

@@ -12,7 +12,8 @@ HOLD_CELL = re.compile(r"^HB[1-4]xp67_ASAP7_75t_(L|R|SL)$")
 VT = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ANTENNACELL")
 DECLARATIONS = ("input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign")
-INSTANCE = re.compile(r"^(\\\S+|\w+)\s+(?:#\s*\(.*\)\s*)?(\\\S+|\w+(?:\s*\[\d+\])?)\s*\((.*)\)$", re.S)
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+INSTANCE = re.compile(rf"^({IDENTIFIER})\s+(?:#\s*\(.*\)\s*)?({IDENTIFIER}(?:\s*\[\d+\])?)\s*\((.*)\)$", re.S)
 
 
 class Failure(Exception):
@@ -114,14 +115,15 @@ def main():
     default_lefs = os.environ.get("SC_LEFS", "").split() or [
         os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in ("L", "R", "SL")]
     parser = argparse.ArgumentParser(
-        description="Share of SLVT cells (limit at most 28%% of the cells) and of hold-buffer area (limit "
-                    "under 7%% of the cell area) in a Verilog netlist or a DEF. Cells are the standard "
-                    "cells of LEF class CORE; fill, decap and tap cells and blocks are left out of both "
+        description="Share of SLVT cells (limit at most 28% of the cells) and of hold-buffer area (limit "
+                    "under 7% of the cell area) in a Verilog netlist or a DEF. Cells are the standard "
+                    "cells of LEF class CORE. Fill, decap and tap cells and blocks are left out of both "
                     "figures. A hold buffer is a cell whose instance name starts with the hold repair's "
-                    "prefix, or one of the kit's delay cells HB1xp67 to HB4xp67, which synthesis never "
+                    "prefix followed by a number, or one of the kit's delay cells HB1xp67 to HB4xp67, which synthesis never "
                     "uses. Areas come from the LEF sizes. A master that no LEF describes, or a line that "
-                    "cannot be read, fails the check. It was seen to fail on the placed tile DEF with "
-                    "--slvt-limit 1 and on a copy with 2,000 cells renamed to the hold prefix.")
+                    "cannot be read, fails the check. It was seen to fail on a copy of the placed tile DEF "
+                    "with 6,000 cells renamed to the hold prefix (9.6%), and on one with a component "
+                    "line that lacked its dash.")
     parser.add_argument("design", help="netlist (.v) or DEF (.def)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of macros or blocks in the design")
     parser.add_argument("--top", help="top module of a netlist with several")
@@ -165,7 +167,7 @@ def main():
             match = VT.search(master)
             if match and match.group(1) == "SL":
                 slvt += count
-            if instance.split("/")[-1].split(".")[-1].startswith(args.hold_prefix) or HOLD_CELL.match(master):
+            if re.fullmatch(rf"{re.escape(args.hold_prefix)}\d+", instance.split("/")[-1]) or HOLD_CELL.match(master):
                 hold_cells += count
                 hold_area += count * view["area"]
         if unknown:

@@ -7,10 +7,16 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from sim_files import instances, split_modules, strip_comments  # noqa: E402
+from sim_files import instances, split_modules, strip_comments
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(L|R|SL)$")
+
+
+def fail(message):
+    print(f"scan_flops: {message}")
+    print("scan_flops: FAIL")
+    sys.exit(1)
 
 
 def main():
@@ -24,13 +30,11 @@ def main():
     modules = {}
     for path in args.netlists:
         if not os.path.isfile(path):
-            print(f"scan_flops: ERROR: {path} not found")
-            sys.exit(1)
+            fail(f"{path} not found")
         for name, body in split_modules(strip_comments(open(path).read())).items():
             modules[name] = instances(body.split(";", 1)[1] if ";" in body else "")
     if args.top not in modules:
-        print(f"scan_flops: ERROR: {args.top} is in none of the netlists")
-        sys.exit(1)
+        fail(f"{args.top} is in none of the netlists")
 
     # Count through the hierarchy
     totals = {}
@@ -56,9 +60,7 @@ def main():
         print(f"scan_flops: {name}: {totals[name]} scan flops below it")
     unscanned = sum(plain.values())
     if unscanned:
-        print(f"scan_flops: ERROR: {unscanned} flops without scan in "
-              f"{' '.join(name for name in plain if plain[name])}")
-        sys.exit(1)
+        fail(f"{unscanned} flops without scan in {' '.join(name for name in plain if plain[name])}")
     print(f"SCAN FLOPS {total}")
 
 

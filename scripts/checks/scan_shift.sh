@@ -18,7 +18,8 @@ must add up to the scan flops of the netlist, counted through its hierarchy,
 so a flop left off every chain fails the check.
 
 Environment:
-  VERILATOR   Verilator command (default verilator)
+  VERILATOR   Verilator, or a simulator command that takes its options
+              (default verilator)
   THREADS     build jobs (default 4)
   FLOW_HOME   home of the flow scripts, for the platform's cell models
 
@@ -50,9 +51,9 @@ fail() {
 }
 
 # Check the tools and inputs
-verilator=${VERILATOR:-verilator}
+read -r -a verilator <<< "${VERILATOR:-verilator}"
 threads=${THREADS:-4}
-command -v "$verilator" > /dev/null || fail "$verilator not found"
+command -v "${verilator[0]}" > /dev/null || fail "${verilator[0]} not found"
 [ ${#netlists[@]} -gt 0 ] || fail "no netlist given (--netlist)"
 for netlist in "${netlists[@]}"; do
   [ -s "$netlist" ] || fail "netlist $netlist not found"
@@ -72,12 +73,23 @@ flops=$(sed -n 's/^SCAN FLOPS \([0-9]*\)$/\1/p' "$out/scan_flops.log")
 [ -n "$flops" ] || fail "no flop count"
 [ "$flops" -gt 0 ] || fail "the netlist has no scan flops"
 
-# Build the bench
+# Write the file list
 python3 scripts/checks/sim_files.py "${list_options[@]}" || fail "no file list"
+
+# Keep each hardened block a module of its own, so that the twelve tiles are
+# compiled once
+{
+  echo '`verilator_config'
+  for block in $(sed -n 's/^ *module *\([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "${netlists[@]}" | grep -vx ofe_top); do
+    echo "no_inline -module \"$block\""
+  done
+} > "$out/blocks.vlt"
+
+# Build the bench
 echo "scan_shift: building the bench in $out/obj"
-"$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+"${verilator[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
   --x-initial unique --x-assign unique -j "$threads" --top ofe_scan_tb -Mdir "$out/obj" \
-  -f "$out/files.f" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "the bench did not build"; }
+  "$out/blocks.vlt" -f "$out/files.f" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "the bench did not build"; }
 
 # Shift
 log=$out/scan_shift.log
@@ -92,9 +104,7 @@ bench_pass=$?
 on_chains=$(sed -n 's/^scan: \([0-9]*\) flops on chains$/\1/p' "$log")
 [ $status -eq 0 ] || fail "the bench exited with $status"
 [ -n "$on_chains" ] || fail "the bench did not report its chains"
-if [ "$on_chains" -ne "$flops" ]; then
-  fail "$on_chains flops on the chains, but the netlist has $flops scan flops"
-fi
-[ $bench_pass -eq 0 ] || fail "a chain lost the pattern"
+[ $bench_pass -eq 0 ] || fail "a chain lost the pattern; $on_chains of $flops scan flops shift"
+[ "$on_chains" -eq "$flops" ] || fail "$on_chains flops on the chains, but the netlist has $flops scan flops"
 echo "scan_shift: all $flops scan flops shift on nine chains"
 echo "scan_shift: PASS"

@@ -10,16 +10,18 @@ import sys
 PACKAGE_ORDER = ["ofe_lane_pkg.sv", "ofe_tile_pkg.sv"]
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 FLOP_NAME = re.compile(r"^(DFF|SDF)\w+_ASAP7_75t_(L|R|SL)$")
-MODULE_HEAD = re.compile(r"^\s*module\s+(\\\S+|\w+)", re.M)
-INSTANCE = re.compile(r"^\s*(\\\S+|\w+)\s+(?:#\s*\(.*?\)\s*)?(\\\S+\s|\w+)\s*\(", re.M | re.S)
+PHYSICAL_INSTANCE = re.compile(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(?:L|R|SL)\s+\S+\s*\(\s*\)\s*;[ \t]*\n",
+                               re.M)
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(?:\[\d+\]\s*)?\(", re.M | re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0",
             "supply1", "tri", "logic", "parameter", "localparam", "always", "initial", "function",
             "task", "begin", "end", "if", "else", "case", "for", "generate"}
 
 
 def fail(message):
-    print(f"sim_files: ERROR: {message}")
-    print("SIM FILES FAIL")
+    print(f"sim_files: {message}")
+    print("sim_files: FAIL")
     sys.exit(1)
 
 
@@ -66,13 +68,14 @@ def write_cell_models(needed, platform_dir, path):
     model_dir = os.path.join(platform_dir, "verilog", "stdcell")
     files = sorted(glob.glob(os.path.join(model_dir, "asap7sc7p5t_*.v")))
     files += [os.path.join(model_dir, "empty.v")]
-    primitives = []
+    primitives = {}
     models = {}
     for file in files:
         if not os.path.isfile(file):
             fail(f"cell models not found: {file}")
         found_primitives, found_modules = model_chunks(file)
-        primitives += found_primitives
+        for text in found_primitives:
+            primitives.setdefault(re.match(r"primitive\s+(\w+)", text).group(1), text)
         models.update(found_modules)
     missing = []
     chunks = []
@@ -96,7 +99,7 @@ def write_cell_models(needed, platform_dir, path):
         fail(f"no model for {len(missing)} cells: {' '.join(missing[:10])}")
     with open(path, "w") as out:
         out.write("`timescale 1ns/10ps\n\n")
-        out.write("\n\n".join(primitives + chunks))
+        out.write("\n\n".join(list(primitives.values()) + chunks))
         out.write("\n")
     return len(chunks)
 
@@ -169,20 +172,25 @@ def main():
                 if defined[name][1]:
                     defined[name] = (path, False)
 
-    # Drop black boxes that a fuller definition replaces
+    # Drop fill, decap and tap cells, which have no pins, and black boxes that a
+    # fuller definition replaces. A routed tile holds twice as many fill cells
+    # as logic cells, and each of them costs the simulator's compiler time.
     netlist_files = []
-    for path, text, modules in netlist_texts:
+    for index, (path, text, modules) in enumerate(netlist_texts):
+        text, physical = PHYSICAL_INSTANCE.subn("", text)
         dropped = [name for name, body in modules.items() if is_stub(body) and defined[name][0] != path]
-        if not dropped:
-            netlist_files.append(path)
-            continue
         for name in dropped:
             text = re.sub(rf"^\s*module\s+{re.escape(name)}\b.*?^\s*endmodule\b", "", text,
                           count=1, flags=re.M | re.S)
-        copy = os.path.join(args.out_dir, os.path.basename(path).replace(".v", ".boxed.v"))
+        if not physical and not dropped:
+            netlist_files.append(path)
+            continue
+        copy = os.path.join(args.out_dir, f"netlist{index}_{os.path.basename(path)}")
         with open(copy, "w") as out:
             out.write(text)
-        print(f"sim_files: {path}: black boxes {' '.join(dropped)} taken from elsewhere")
+        netlist_texts[index] = (path, text, split_modules(strip_comments(text)))
+        print(f"sim_files: {path}: {physical} fill, decap and tap cells left out"
+              + (f", black boxes {' '.join(dropped)} taken from elsewhere" if dropped else ""))
         netlist_files.append(copy)
 
     # Models for the kit cells the netlists use

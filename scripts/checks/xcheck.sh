@@ -23,7 +23,9 @@ project's own (tb/cells, tb/macros).
 Environment, as tools/tools.mk sets it:
   SIM                   the four-state simulator, a command that compiles and
                         runs the files of a list given with -f
+  SIM_TOP_OPTION        its option that names the top module
   SIM_SEED              its option that sets the seed
+  SIM_OPTIONS           its options for every run, such as a thread limit
   SIM_NETLIST_OPTIONS   its options for netlists, such as timing checks off
   FLOW_HOME             home of the flow scripts, for the platform's models
 
@@ -58,7 +60,8 @@ fail() {
 
 # Check the tools and inputs
 [ -n "$SIM" ] || fail "SIM is not set; it names the four-state simulator (see tools/tools.mk)"
-[ -n "$SIM_SEED" ] || fail "SIM_SEED is not set; it names the simulator's seed option"
+[ -n "$SIM_TOP_OPTION" ] || fail "SIM_TOP_OPTION is not set; it is the simulator's option for the top module"
+[ -n "$SIM_SEED" ] || fail "SIM_SEED is not set; it is the simulator's option for the seed"
 command -v "${SIM%% *}" > /dev/null || fail "simulator ${SIM%% *} not found"
 for netlist in "${netlists[@]}"; do
   [ -s "$netlist" ] || fail "netlist $netlist not found"
@@ -80,12 +83,13 @@ mkdir -p "$out" || fail "cannot make $out"
 list_options=(--out-dir "$out" --rtl-dir "$rtl_dir"
   --models tb/cells/ICGx2_ASAP7_75t_L.sv tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x64.sv
   --bench tb/xcheck/ofe_xcheck_tb.sv)
-sim_options=()
+read -r -a sim_options <<< "$SIM_OPTIONS"
 for netlist in "${netlists[@]}"; do
   list_options+=(--netlist "$netlist")
 done
 if [ ${#netlists[@]} -gt 0 ]; then
-  read -r -a sim_options <<< "$SIM_NETLIST_OPTIONS"
+  read -r -a netlist_options <<< "$SIM_NETLIST_OPTIONS"
+  sim_options+=("${netlist_options[@]}")
 fi
 python3 scripts/checks/sim_files.py "${list_options[@]}" || fail "no file list"
 
@@ -93,7 +97,7 @@ python3 scripts/checks/sim_files.py "${list_options[@]}" || fail "no file list"
 log=$out/xcheck.log
 echo "xcheck: simulating ofe_top from $rtl_dir ${netlists[*]} with seed $seed, log in $log"
 read -r -a sim_command <<< "$SIM"
-"${sim_command[@]}" -f "$out/files.f" --top ofe_xcheck_tb $SIM_SEED "$seed" "${sim_options[@]}" 2>&1 | tee "$log"
+"${sim_command[@]}" -f "$out/files.f" $SIM_TOP_OPTION ofe_xcheck_tb $SIM_SEED "$seed" "${sim_options[@]}" 2>&1 | tee "$log"
 status=$?
 
 # Judge the run
