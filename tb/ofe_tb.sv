@@ -413,6 +413,17 @@ module ofe_tb;
     end
   endtask
 
+  // Drop the queue and the beat on offer, as the ISP's own reset does. Call it only while isp_ready is low
+  // and away from a falling clk_core edge, where the source process runs.
+  task automatic isp_source_reset();
+    isp_queue.delete();
+    isp_valid = 1'b0;
+    isp_last = 1'b0;
+    isp_take_next = 1'b0;
+    isp_open = 1'b0;
+    isp_previous_open = 1'b0;
+  endtask
+
   //--------------------------------------------------------------------------
   // NPU sink
   //--------------------------------------------------------------------------
@@ -1406,7 +1417,7 @@ module ofe_tb;
     int write_edge;
     logic [31:0] events;
 
-    load_case(0, "short");
+    load_case(0, "params");
     check_register_fields();
     check_write_read_order();
 
@@ -1426,11 +1437,14 @@ module ofe_tb;
       reg_expect(REG_CONTROL, INIT_FLOW, "CONTROL after START while busy");
     end
 
-    // Writes during a job change the next job only
+    // Writes during a job change the next job only. Each parameter is written as the complement of the
+    // value that the job took, so that every latched bit must hold against a change.
     reg_write(REG_CONTROL, 0);
-    reg_write(REG_WARPS, 3);
-    reg_write(REG_ITERATIONS, 9);
-    reg_write(REG_THETA, 1);
+    reg_write(REG_TAU_THETA, {16'h0, ~case_params[0][PARAM_TAU_THETA]});
+    reg_write(REG_THETA, {16'h0, ~case_params[0][PARAM_THETA]});
+    reg_write(REG_LAMBDA_THETA, {16'h0, ~case_params[0][PARAM_LAMBDA_THETA]});
+    reg_write(REG_WARPS, {28'h0, ~case_params[0][PARAM_WARPS][3:0]});
+    reg_write(REG_ITERATIONS, {24'h0, ~case_params[0][PARAM_ITERATIONS][7:0]});
 
     // Clear with strobes off, then on
     reg_write_strobe(REG_EVENTS, ALL_EVENTS, 4'b0000, OKAY);
@@ -1601,6 +1615,27 @@ module ofe_tb;
     $display("ofe_tb: resets near isp_last left the packet open %0d times and closed %0d times", open_count,
              closed_count);
 
+    // Both resets in the second frame, with the ISP reset too. The open packet is forgotten, so nothing is
+    // discarded and the next frame is taken whole. The configuration reset ends first, so that an ISP_DROP
+    // raised as the core reset ends would be seen.
+    job_start(0);
+    npu_armed = 1'b0;
+    isp_queue_job(0);
+    wait_isp_taken(isp_taken + FRAME0_BEATS + 300);
+    assert_core_reset(0, 0.4);
+    assert_cfg_reset(1, 0.4);
+    repeat (3) @(posedge clk_core);
+    #(period_ns / 4.0);
+    if (isp_ready !== 1'b0)
+      fail("isp_ready is high three cycles into both resets");
+    isp_source_reset();
+    release_cfg_reset(4, 0.3);
+    release_core_reset(6, 0.6);
+    wait_status(CORE_RESET, 0, 200, "both resets in the second frame");
+    expect_events(0, "both resets in the second frame");
+    reg_expect(REG_STATUS, 0, "both resets in the second frame");
+    expect_isp_idle(64, "both resets in the second frame");
+
     // Reset between frames, then START in the first cycle after it
     job_start(0);
     npu_armed = 1'b0;
@@ -1751,6 +1786,67 @@ module ofe_tb;
     clear_events();
   endtask
 
+  // Start a job and read STATUS at one planned clk_cfg edge around a core reset of it. The START handshake
+  // is over by then, so BUSY is the core's own busy level alone.
+  task automatic status_against_reset(input int phase, input int offset, output logic [31:0] status,
+                                      output int offset_from_reset);
+    bit taken;
+    int write_edge;
+    int planned_edge;
+    int read_edge;
+    logic [1:0] response;
+    bit aborted;
+
+    write_start(1'b0, taken, write_edge);
+    if (!taken)
+      fail("STATUS read in the cycle after START does not show BUSY");
+    cfg_tick(12);
+    planned_edge = cfg_cycle + 4;
+    fork
+      axi_read_at(REG_STATUS, planned_edge + offset, status, response, read_edge, aborted);
+      begin
+        cfg_tick_until(planned_edge);
+        assert_core_reset(phase, 0.3);
+      end
+    join
+    if (aborted || response !== OKAY)
+      fail($sformatf("STATUS read against a core reset answered %b", response));
+
+    // The read is performed on the clk_cfg edge after the one that takes its address
+    offset_from_reset = read_edge + 1 - planned_edge;
+    release_core_reset(6, 0.5);
+    expect_events(EVENT_ABORTED, "core reset against a STATUS read");
+    wait_status(CORE_RESET | BUSY, 0, 200, "core reset against a STATUS read");
+    clear_events();
+  endtask
+
+  // A core reset clears the core's busy level, and no START is pending. STATUS must go from BUSY to
+  // CORE_RESET on one clk_cfg edge, never showing both, on both clk_cfg phases of the reset.
+  task automatic sweep_status_against_reset(input int phase);
+    logic [31:0] status;
+    int offset_from_reset;
+    int last_busy;
+    int first_reset;
+
+    last_busy = -1000;
+    first_reset = 1000;
+    for (int offset = -1; offset <= 4; offset++) begin
+      status_against_reset(phase, offset, status, offset_from_reset);
+      if (status === BUSY)
+        last_busy = offset_from_reset;
+      else if (status === CORE_RESET && first_reset == 1000)
+        first_reset = offset_from_reset;
+      else if (status !== CORE_RESET)
+        fail($sformatf("phase %0d: STATUS 0x%02h read %0d clk_cfg edges after the core reset of a running job",
+                       phase, status, offset_from_reset));
+    end
+    if (first_reset != last_busy + 1)
+      fail($sformatf("phase %0d: STATUS sweep did not close on the edge of the core reset (last BUSY %0d, first CORE_RESET %0d)",
+                     phase, last_busy, first_reset));
+    $display("ofe_tb: STATUS on clk_cfg phase %0d shows CORE_RESET %0d clk_cfg edges after the core reset, never with BUSY",
+             phase, first_reset);
+  endtask
+
   task automatic test_core_reset_job();
     bit taken;
     int write_edge;
@@ -1788,6 +1884,10 @@ module ofe_tb;
       expect_isp_idle(300, "core reset right after START");
       clear_events();
     end
+
+    // STATUS read on every edge around a core reset of a running job
+    sweep_status_against_reset(0);
+    sweep_status_against_reset(1);
 
     // START in the first cycle after a reset, then a whole job
     program_case(0);
