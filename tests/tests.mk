@@ -77,3 +77,18 @@ scan_shift:
 # Run every project check; each runs even if an earlier one fails
 checks:
 	status=0; for check in xcheck clock_tree_tile clock_tree flat_timing scan_shift; do $(MAKE) $$check || status=1; done; exit $$status
+
+# Both levels from RTL to GDS
+.PHONY: layout signoff
+
+layout:
+	$(MAKE) final views LEVEL=ofe_tile
+	$(MAKE) final LEVEL=ofe_top
+
+# Every level through the sign-off command, then the project checks
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
