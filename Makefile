@@ -24,16 +24,22 @@ FLOORPLAN_VARS = $(LIB_VARS) DESIGN TECH_LEF SC_LEFS MACRO_LEFS DIE_AREA CORE_AR
 PDN_VARS = $(LIB_VARS) PDN_TCL $(LEVEL_VARS)
 SCAN_VARS = $(LIB_VARS) SCAN_ENABLE
 PLACE_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE SLVT_CELLS \
-  FLOW_FREE_PORTS PLACE_DENSITY SCAN_SEGMENTS PORT_BUFFER SETUP_MARGIN REPAIR_FAILING_ONLY
+  FLOW_FREE_PORTS PLACE_DENSITY SCAN_SEGMENTS PORT_BUFFER SETUP_MARGIN REPAIR_FAILING_ONLY $(PLACE_LEVEL_VARS)
 CTS_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CLOCK_WIRE_LAYERS \
   DONT_USE SLVT_CELLS HOLD_CELLS FLOW_FREE_PORTS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_NDR \
-  SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
+  SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY $(CTS_LEVEL_VARS)
 GRT_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT
 ROUTE_VARS = $(LIB_VARS) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_THREADS \
   RCX_RULES DONT_USE HOLD_CELLS FLOW_FREE_PORTS SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
 FINAL_VARS = $(LIB_VARS) SDC_FUNC RC_TCL RCX_RULES
 GDS_VARS = TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
 VIEW_VARS = SDC_FUNC RCX_RULES FLOW_FREE_PORTS MACRO_LIBS_SLOW MACRO_LIBS_FAST
+
+# A level may run its own placement or clock tree script, and name the hooks that its scripts
+# source, so that their content enters the stamps. Settings that only those read go in
+# PLACE_LEVEL_VARS and CTS_LEVEL_VARS.
+PLACE_SCRIPT ?= flow/place.tcl
+CTS_SCRIPT ?= flow/cts.tcl
 
 # Run a stage only when the content of its inputs has changed, not their dates.
 # $(1) output, $(2) input files, $(3) settings, $(4) command. The stamp sits beside the output.
@@ -59,21 +65,21 @@ synth:
 
 # Floorplan, power grid and scan flop swap
 floorplan: synth
-	$(call stage,$(BUILD)/2_1_floorplan.odb,flow/load.tcl flow/floorplan.tcl $(FLOORPLAN_TCL) $(TRACKS_TCL) $(BUILD)/1_synth.v,$(FLOORPLAN_VARS),$(PNR_RUN) $(BUILD)/2_1_floorplan.log flow/floorplan.tcl)
+	$(call stage,$(BUILD)/2_1_floorplan.odb,flow/load.tcl flow/floorplan.tcl $(FLOORPLAN_TCL) $(TRACKS_TCL) $(BUILD)/1_synth.v $(FLOORPLAN_HOOKS),$(FLOORPLAN_VARS),$(PNR_RUN) $(BUILD)/2_1_floorplan.log flow/floorplan.tcl)
 
 pdn: floorplan
-	$(call stage,$(BUILD)/2_2_pdn.odb,flow/load.tcl flow/pdn.tcl $(PDN_TCL) $(BUILD)/2_1_floorplan.odb,$(PDN_VARS),$(PNR_RUN) $(BUILD)/2_2_pdn.log flow/pdn.tcl)
+	$(call stage,$(BUILD)/2_2_pdn.odb,flow/load.tcl flow/pdn.tcl $(PDN_TCL) $(BUILD)/2_1_floorplan.odb $(PDN_HOOKS),$(PDN_VARS),$(PNR_RUN) $(BUILD)/2_2_pdn.log flow/pdn.tcl)
 
 scan: pdn
 	$(call stage,$(BUILD)/2_3_scan.odb,flow/load.tcl flow/scan.tcl $(BUILD)/2_2_pdn.odb,$(SCAN_VARS),$(PNR_RUN) $(BUILD)/2_3_scan.log flow/scan.tcl)
 
 # Placement with scan stitching and timing repair
 place: scan
-	$(call stage,$(BUILD)/3_place.odb,flow/load.tcl flow/place.tcl flow/stitch.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/2_3_scan.odb,$(PLACE_VARS),$(PNR_RUN) $(BUILD)/3_place.log flow/place.tcl)
+	$(call stage,$(BUILD)/3_place.odb,flow/load.tcl $(PLACE_SCRIPT) flow/stitch.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/2_3_scan.odb $(PLACE_HOOKS),$(PLACE_VARS),$(PNR_RUN) $(BUILD)/3_place.log $(PLACE_SCRIPT))
 
 # Clock tree with setup and hold repair, then the SLVT and hold-buffer shares
 cts: place
-	$(call stage,$(BUILD)/4_cts.odb,flow/load.tcl flow/cts.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/3_place.odb,$(CTS_VARS),$(PNR_RUN) $(BUILD)/4_cts.log flow/cts.tcl)
+	$(call stage,$(BUILD)/4_cts.odb,flow/load.tcl $(CTS_SCRIPT) $(SDC_FUNC) $(RC_TCL) $(BUILD)/3_place.odb $(CTS_HOOKS),$(CTS_VARS),$(PNR_RUN) $(BUILD)/4_cts.log $(CTS_SCRIPT))
 	python3 scripts/checks/cell_mix.py $(BUILD)/4_cts.def $(addprefix --lef ,$(MACRO_LEFS))
 
 # Global route, then detailed route and fill

@@ -118,7 +118,10 @@ class Report:
 def cell_area(design, masters):
     area = 0.0
     for component in design["components"].values():
-        width, height = masters[component["master"]]["size"]
+        master = masters[component["master"]]
+        if master["class"].startswith("BLOCK"):
+            continue
+        width, height = master["size"]
         area += width * height
     return area
 
@@ -308,6 +311,17 @@ def trace_chain(placed, start_net, end_port, seen):
             return flops, f"{found} drives nothing"
 
 
+def segment_start(placed, port_net, start):
+    """Net of a segment's start, a port or an instance pin INSTANCE/PIN."""
+    if start in port_net:
+        return port_net[start]
+    inst, _, pin = start.rpartition("/")
+    for (name, term), net in placed["pin_nets"].items():
+        if term == pin and name.replace("\\", "") == inst:
+            return net
+    return None
+
+
 def check_scan(report, placed):
     plain = [name for name, c in placed["components"].items() if PLAIN_FLOP.match(c["master"])]
     scan = [name for name, c in placed["components"].items() if SCAN_FLOP.match(c["master"])]
@@ -319,10 +333,11 @@ def check_scan(report, placed):
     segments = setting("SCAN_SEGMENTS").split()
     for segment in segments:
         start, end = segment.split(":")
-        if start not in port_net:
+        net = segment_start(placed, port_net, start)
+        if net is None:
             report.check("scan chain", False, f"{start} drives no net")
             continue
-        flops, problem = trace_chain(placed, port_net[start], end, seen)
+        flops, problem = trace_chain(placed, net, end, seen)
         report.check("scan chain", problem is None and flops > 0,
                      f"{start} to {end}: {flops} flops" + (f", {problem}" if problem else ""))
     report.check("scan chain", len(seen) == len(scan), f"{len(seen)} of {len(scan)} scan flops on a chain")

@@ -46,6 +46,7 @@ export DIE_AREA := $(shell tclsh flow/ofe_top/geometry.tcl die)
 export CORE_AREA := $(shell tclsh flow/ofe_top/geometry.tcl core)
 export PLACE_BLOCKAGES := $(shell tclsh flow/ofe_top/geometry.tcl blockages)
 export FLOORPLAN_TCL = flow/ofe_top/floorplan.tcl
+FLOORPLAN_HOOKS = flow/ofe_top/geometry.tcl flow/ofe_top/macros.tcl flow/ofe_top/pins.tcl
 LEVEL_VARS = TILE_MASTER TILE_COUNT STATE_MACRO FRAME_MACRO FIRST_FRAME_MACROS SECOND_FRAME_MACROS \
   TILE_CHANNEL PIN_CHANNEL STRIP_HEIGHT WEST_END_WIDTH REGISTER_BAND WARP_CHANNEL INTAKE_CHANNEL \
   CORE_MARGIN ROW_HALO MACRO_GAP BUMP_PITCH BUMP_PAD SUPPLY_VOLTAGE
@@ -73,6 +74,7 @@ export MACRO_HALO = 0
 # The grid is fed from the SoC's bumps over the block: each rail has a bump every 50 um in both
 # directions, on a 16 um pad, and the rails are offset by half a pitch.
 export PDN_TCL = flow/ofe_top/pdn.tcl
+PDN_HOOKS = flow/ofe_top/bumps.tcl
 export TOP_SUPPLY_LAYER = M9
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
@@ -84,7 +86,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Layout views for the GDS: the routed tile, and no layout for the kit's SRAMs, which have none
 export MACRO_GDS = build/ofe_tile/6_final.gds
-export GDS_ALLOW_EMPTY = ^fakeram
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Scan: eight clk_core chains and one clk_cfg chain
 # Each clk_core chain enters tile 0 straight from scan_in, runs east and back through every tile, and
@@ -93,6 +95,27 @@ export GDS_ALLOW_EMPTY = ^fakeram
 export SCAN_ENABLE = scan_en
 export SCAN_SEGMENTS = $(foreach i,0 1 2 3 4 5 6 7,g_tile[0].u_tile/scan_w_o[$(i)]:scan_out[$(i)]) \
   scan_cfg_in:scan_cfg_out
+
+# The top stitches with its own script, which gives each segment the flops of its clock alone
+PLACE_SCRIPT = flow/ofe_top/place.tcl
+PLACE_HOOKS = flow/ofe_top/stitch.tcl
+export SCAN_CLOCKS = $(foreach i,0 1 2 3 4 5 6 7,clk_core) clk_cfg
+PLACE_LEVEL_VARS = SCAN_CLOCKS
+
+# Clock tree
+# The clk_core trunk, the state macros' chains and the matched branches of the west end and of
+# clk_cfg are built by script. Repeaters are the largest SLVT inverter, at most 130 um apart on
+# double-width M6 and M7. Each macro pair leads its tile's registers by 60 to 100 ps at the slow
+# corner, so that the macros' 50 ps input hold needs no delay cells.
+CTS_SCRIPT = flow/ofe_top/cts.tcl
+CTS_HOOKS = flow/ofe_top/clock_trunk.tcl
+export CLOCK_REPEATER = INVx13_ASAP7_75t_SL
+export CLOCK_REPEATER_SPACING = 130
+export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
+export MACRO_CLOCK_LEAD_MIN = 60
+export MACRO_CLOCK_LEAD_MAX = 100
+CTS_LEVEL_VARS = CLOCK_REPEATER CLOCK_REPEATER_SPACING CLOCK_MACRO_BUFFER CLOCK_BRANCH_BUFFER MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX
 
 # Placement
 # Test mode stays held at 0: it switches the reset synchronisers' bypass, and the raw reset paths

@@ -116,7 +116,9 @@ if {[llength $second] != 8 || [llength $first] != 4} {
 
 # Place the frame macros in three columns of the west end, flush with the south edge
 # The second-frame columns face each other across the warp unit. The first-frame column faces west
-# into the ISP intake, and its back is to the east band that drives tile 0.
+# into the ISP intake, and its back is to the east band that drives tile 0. Stacked macros stand two
+# M4 pitches apart. Abutted, the lowest pin of the upper macro broke M4 spacing to the lower one, and
+# a gap of 0.144 um put the column's top edge next to the rail vias of the row above.
 foreach column [list $column_a $column_b $column_first] \
     orient {MY R0 R0} \
     group [list [lrange $second 0 3] [lrange $second 4 7] $first] {
@@ -125,7 +127,7 @@ foreach column [list $column_a $column_b $column_first] \
     set y [on_m4_tracks $y $::env(FRAME_MACRO) $orient]
     place_fixed $inst $column $y $orient
     puts [format "macros: %s at x %.3f y %.3f %s" [$inst getName] $column $y $orient]
-    set y [expr {$y + $frame_height}]
+    set y [expr {$y + $frame_height + 2 * $m4_pitch}]
   }
 }
 puts [format "macros: north band over the frame columns %.3f um" [expr {$core_y + $core_height - $y}]]
