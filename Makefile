@@ -77,10 +77,12 @@ scan: pdn
 place: scan
 	$(call stage,$(BUILD)/3_place.odb,flow/load.tcl $(PLACE_SCRIPT) flow/stitch.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/2_3_scan.odb $(PLACE_HOOKS),$(PLACE_VARS),$(PNR_RUN) $(BUILD)/3_place.log $(PLACE_SCRIPT))
 
-# Clock tree with setup and hold repair, then the SLVT and hold-buffer shares
+# Clock tree with setup and hold repair, then the SLVT and hold-buffer shares,
+# which the CI gate judges against the pending list
 cts: place
 	$(call stage,$(BUILD)/4_cts.odb,flow/load.tcl $(CTS_SCRIPT) $(SDC_FUNC) $(RC_TCL) $(BUILD)/3_place.odb $(CTS_HOOKS),$(CTS_VARS),$(PNR_RUN) $(BUILD)/4_cts.log $(CTS_SCRIPT))
-	python3 scripts/checks/cell_mix.py $(BUILD)/4_cts.def $(addprefix --lef ,$(MACRO_LEFS))
+	python3 scripts/checks/cell_mix.py $(BUILD)/4_cts.def $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/4_cts.cell_mix.txt || true
+	@cat $(BUILD)/4_cts.cell_mix.txt
 
 # Global route, then detailed route and fill
 grt: cts
@@ -93,7 +95,8 @@ route: grt
 final: route
 	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,flow/gds.py $(BUILD)/6_final.def,$(GDS_VARS),klayout -zz -r flow/gds.py > $(BUILD)/6_final.gds.log 2>&1)
-	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS))
+	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/6_final.cell_mix.txt || true
+	@cat $(BUILD)/6_final.cell_mix.txt
 
 # Abstract and timing views of a hardened level, each corner from a session of its own
 VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib

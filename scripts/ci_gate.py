@@ -91,6 +91,26 @@ def main():
         if markers:
             misses.append((f"{args.level}_route_drc", f"{markers} violations"))
 
+    # Read the SLVT and hold-buffer shares
+    if args.stage == "final":
+        mix = build / "6_final.cell_mix.txt"
+        if not mix.exists():
+            print(f"ci_gate: FAIL, {mix} is missing")
+            return 1
+        verdicts = {}
+        for line in mix.read_text().splitlines():
+            match = re.match(r"^cell_mix: (SLVT|hold buffers) (.*): (PASS|FAIL)$", line)
+            if match:
+                verdicts[match.group(1)] = (match.group(2), match.group(3))
+        for name, key in (("SLVT", "slvt_share"), ("hold buffers", "hold_buffers")):
+            if name not in verdicts:
+                print(f"ci_gate: FAIL, no {name} line in {mix}")
+                return 1
+            figure, verdict = verdicts[name]
+            print(f"ci_gate: {args.level} {name} {figure}: {verdict}")
+            if verdict == "FAIL":
+                misses.append((f"{args.level}_{key}", figure))
+
     # Compare the misses with the pending list
     failed = False
     for key, figure in misses:

@@ -21,10 +21,11 @@ bench:
 
 test: model_test unit_test bench tile_bench
 
-# Check the design description, the locked limits and the testbench at both levels
+# Check the design description, the locked limits, the testbench, coverage and
+# mutants at both levels
 function:
-	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench --out build/signoff/ci_ofe_tile_function
-	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench --out build/signoff/ci_ofe_top_function
+	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ofe_tile_function
+	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ofe_top_function
 
 # Build each level as far as the flow goes, and hold it to its floorplan targets
 ci_flow_tile:
@@ -32,8 +33,8 @@ ci_flow_tile:
 	python3 scripts/ci_gate.py --level ofe_tile --stage final
 
 ci_flow_top:
-	$(MAKE) place check_floorplan LEVEL=ofe_top > build/ci_flow_ofe_top.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top.log; exit 1; }
-	python3 scripts/ci_gate.py --level ofe_top --stage place
+	$(MAKE) final check_floorplan LEVEL=ofe_top > build/ci_flow_ofe_top.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top.log; exit 1; }
+	python3 scripts/ci_gate.py --level ofe_top --stage final
 
 # Check constraints and taps on each level's placed layout
 early:
@@ -47,6 +48,7 @@ ci:
 	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) equiv LEVEL=ofe_tile
+	$(MAKE) equiv LEVEL=ofe_top
 
 # Run every run of the tile-alone testbench
 tile_bench:
