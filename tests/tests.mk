@@ -1,5 +1,10 @@
 # Tests and continuous integration
 
+# Run a level's make in a clean environment, because a level's settings are
+# exported and would otherwise leak into the other level's make
+LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
+  PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
+
 .PHONY: test model_test unit_test bench tile_bench function early ci ci_flow_tile ci_flow_top
 
 SIGNOFF = signoff
@@ -29,11 +34,11 @@ function:
 
 # Build each level as far as the flow goes, and hold it to its floorplan targets
 ci_flow_tile:
-	$(MAKE) final check_floorplan LEVEL=ofe_tile > build/ci_flow_ofe_tile.log 2>&1 || { tail -n 40 build/ci_flow_ofe_tile.log; exit 1; }
+	$(LEVEL_MAKE) final check_floorplan LEVEL=ofe_tile > build/ci_flow_ofe_tile.log 2>&1 || { tail -n 40 build/ci_flow_ofe_tile.log; exit 1; }
 	python3 scripts/ci_gate.py --level ofe_tile --stage final
 
 ci_flow_top:
-	$(MAKE) final check_floorplan LEVEL=ofe_top > build/ci_flow_ofe_top.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top.log; exit 1; }
+	$(LEVEL_MAKE) final check_floorplan LEVEL=ofe_top > build/ci_flow_ofe_top.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top.log; exit 1; }
 	python3 scripts/ci_gate.py --level ofe_top --stage final
 
 # Check constraints and taps on each level's placed layout
@@ -47,8 +52,8 @@ ci:
 	$(MAKE) -j 2 ci_flow_tile ci_flow_top unit_test
 	$(MAKE) function
 	$(MAKE) early
-	$(MAKE) equiv LEVEL=ofe_tile
-	$(MAKE) equiv LEVEL=ofe_top
+	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
+	$(LEVEL_MAKE) equiv LEVEL=ofe_top
 
 # Run every run of the tile-alone testbench
 tile_bench:
@@ -84,8 +89,8 @@ checks:
 .PHONY: layout signoff
 
 layout:
-	$(MAKE) final views LEVEL=ofe_tile
-	$(MAKE) final LEVEL=ofe_top
+	$(LEVEL_MAKE) final views LEVEL=ofe_tile
+	$(LEVEL_MAKE) final LEVEL=ofe_top
 
 # Every level through the sign-off command, then the project checks
 signoff: layout
