@@ -81,13 +81,6 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted and released through two-flop synchronisers"
 
-# In test mode the synchronisers are bypassed so that shift is controllable
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronisers; both resets are asserted on leaving test mode"
-
 [[rebuilt]]
 committed = "signoff/ofe_top.bumps.toml"
 built = "build/ofe_top/ofe_top.bumps.toml"

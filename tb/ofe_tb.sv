@@ -515,8 +515,9 @@ module ofe_tb;
         npu_first_valid_cycle = core_cycle;
       end
 
+      // Keep the NPU in reset, and taking nothing, until the block's power-up reset has acted
       npu_random = next_random(npu_random);
-      npu_ready = !npu_hold && npu_received < npu_stop_at && npu_random % 100 < 32'(npu_ready_percent);
+      npu_ready = powered_up && !npu_hold && npu_received < npu_stop_at && npu_random % 100 < 32'(npu_ready_percent);
 
       npu_take_next = npu_valid === 1'b1 && npu_ready;
       if (npu_take_next) begin
@@ -527,7 +528,7 @@ module ofe_tb;
           check_flow_beat(npu_slot, npu_received, npu_data, npu_last);
       end
 
-      npu_stalled = npu_valid === 1'b1 && !npu_ready;
+      npu_stalled = powered_up && npu_valid === 1'b1 && !npu_ready;
       npu_offered = {npu_last, npu_data};
     end
   end
