@@ -94,6 +94,13 @@ dict for {clock segments} $segments_of {
     if {!$eastward} {
       set band [lreverse $band]
     }
+
+    # Keep a synchroniser's first stage off the end of a segment, where it would drive a port or
+    # a tile pin besides its second stage
+    set end [expr {[llength $band] - 1}]
+    if {$end > 0 && [string match *u_sync.first* [[lindex $band $end 2] getName]]} {
+      set band [lreplace $band $end-1 $end [lindex $band $end] [lindex $band $end-1]]
+    }
     set net [$in getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_$index"]
