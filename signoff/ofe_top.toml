@@ -84,3 +84,11 @@ reason = "asynchronous resets, asserted and released through two-flop synchronis
 [[rebuilt]]
 committed = "signoff/ofe_top.bumps.toml"
 built = "build/ofe_top/ofe_top.bumps.toml"
+
+# AXI4-Lite inputs that the register file has no use for
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[2*]", "axi_wdata[3*]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word addressed, the protection bits are ignored, and no register is wider than 16 bits, so the upper data bytes and their strobes are never read"
