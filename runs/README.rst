@@ -67,8 +67,11 @@ cell, gap 0.144 um)
 0.096 um)
 ``top_clock_tree``           final   +3.0, 0          -22.7, -1,151.0   255       0    8,387 cells, 9.52%  3.43%
 (clk_cfg with buffers)
+``top_signoff`` (M6 double   final   -6.4, -35.5      -19.1, -897.5     377       0    8,260 cells, 9.59%  3.89%
+width, chain ends)
 ===========================  ======  ===============  ================  ========  ===  ==================  =====
 
-The last row is the delivered top. It misses hold on the ISP and NPU stream
-ports and the hold-buffer limit, as ``top_route.rst`` explains. Overflow is
+The last row is the delivered top, whose record is ``top_signoff.rst``. It
+misses hold on the ISP and NPU stream ports and the hold-buffer limit, as
+``top_route.rst`` explains, and setup by 6.4 ps on the reset inputs' bound. Overflow is
 that of global routing, over the quarter of the tracks that it holds back.

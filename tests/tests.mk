@@ -61,7 +61,7 @@ tile_bench:
 
 # Project checks of what sign-off does not measure
 CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
-FLAT_INPUTS = TOP_NETLIST=build/ofe_top/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=build/ofe_top/6_final.spef \
+FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=build/ofe_top/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=build/ofe_top/6_final.spef \
   TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
 
 .PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift checks
