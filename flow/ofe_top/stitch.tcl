@@ -95,11 +95,13 @@ dict for {clock segments} $segments_of {
       set band [lreverse $band]
     }
 
-    # Keep a synchroniser's first stage off the end of a segment, where it would drive a port or
-    # a tile pin besides its second stage
-    set end [expr {[llength $band] - 1}]
-    if {$end > 0 && [string match *u_sync.first* [[lindex $band $end 2] getName]]} {
-      set band [lreplace $band $end-1 $end [lindex $band $end] [lindex $band $end-1]]
+    # Keep synchroniser first stages off the end of a segment, where one would drive a port or a
+    # tile pin besides its second stage: end the segment on the last flop that is not one
+    for {set end [expr {[llength $band] - 1}]} {$end >= 0} {incr end -1} {
+      if {![string match *u_sync.first* [[lindex $band $end 2] getName]]} {
+        set band [concat [lreplace $band $end $end] [list [lindex $band $end]]]
+        break
+      }
     }
     set net [$in getNet]
     if {$net eq "NULL"} {
