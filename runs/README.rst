@@ -69,9 +69,12 @@ cell, gap 0.144 um)
 (clk_cfg with buffers)
 ``top_signoff`` (M6 double   final   -6.4, -35.5      -19.1, -897.5     377       0    8,260 cells, 9.59%  3.89%
 width, chain ends)
+``top_signoff`` (chain ends  final   -20.2, -433.0    -8.5, -253.9      329       0    8,741 cells, 10.00% 4.19%
+fixed)
 ===========================  ======  ===============  ================  ========  ===  ==================  =====
 
 The last row is the delivered top, whose record is ``top_signoff.rst``. It
 misses hold on the ISP and NPU stream ports and the hold-buffer limit, as
-``top_route.rst`` explains, and setup by 6.4 ps on the reset inputs' bound. Overflow is
+``top_route.rst`` explains, and setup by 20.2 ps on the register block's paths
+between the two clocks. Overflow is
 that of global routing, over the quarter of the tracks that it holds back.
