@@ -8,9 +8,9 @@ design's own hazards. Each finding below has its failing case, its severity, the
 fix now in the plan, and the test or run that covers it. A second reading of the
 plan added the cases R2-1 to R2-4.
 
-The column "status" says whether the covering test or run exists in this
-repository yet. "bench" names a run of the top-level testbench (see the
-testbench's own README), and "flow" a stage or script of the layout flow.
+The column "status" gives what the covering test or run showed. "bench" names
+a run of the top-level testbench, and "flow" a stage or script of the layout
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +31,15 @@ testbench's own README), and "flow" a stage or script of the layout flow.
        (8 cycles), which leaves the link a spare cycle.
      - Bench compares every flow word with the model, which includes columns 8,
        16, ..., 88 on every row. Flat timing of all eleven boundaries.
-     - bench: yes. Flat timing: open.
+     - bench. Flat timing of the routed top: all eleven boundaries clean at
+       both corners.
    * - DR-02
      - The westbound flow of row r+1 overwrites a single receive register one
        cycle before the dual step of row r reads it.
      - medium
      - The receiver keeps two entries, selected by row parity.
      - Same comparison of the boundary columns.
-     - bench: yes
+     - bench
    * - DR-03
      - One reciprocal square root unit a tile against three uses a pixel halves
        the rate (about 1,024 cycles an iteration).
@@ -46,13 +47,13 @@ testbench's own README), and "flow" a stage or script of the layout flow.
      - Two ``ofe_rsqrt`` units a lane, each used twice a pixel.
      - Workload figure ``iteration_cycles`` within 600. Unit test of
        ``ofe_rsqrt`` against the model over its input range.
-     - yes
+     - bench figure 525, rsqrt unit test
    * - DR-04
      - ``LANES`` = 1 gives about 1,060 cycles an iteration, over the limit.
      - medium
      - 1 is a size variant only. 2 is delivered.
      - Iteration figure at ``LANES`` = 2.
-     - yes
+     - bench figure at 2
    * - DR-05
      - A START carried as a toggle fires by itself, or is lost, when one domain
        resets alone. Two STARTs while busy cancel.
@@ -126,7 +127,8 @@ testbench's own README), and "flow" a stage or script of the layout flow.
        with the same wire and repeaters, within 30 ps at both corners.
      - Sign-off timing in ``func`` at both corners. Own script reporting the
        skew between the clocks at the crossing registers.
-     - open (clock tree)
+     - clock-tree check: 7.5 ps (slow) and 21.2 ps (fast) between the
+       clocks. Sign-off timing in ``func``: run, setup misses listed.
    * - DR-13
      - The 560 ps stage budget left out the 5% derate.
      - medium
@@ -141,7 +143,7 @@ testbench's own README), and "flow" a stage or script of the layout flow.
        hold repair with the kit's delay cells.
      - Flat timing of all eleven boundaries. The tile's own hold run with that
        margin.
-     - tile constraints. Flat timing: open.
+     - tile sign-off hold +3.8 ps with the margin in. Flat timing clean.
    * - DR-15
      - About 7,000 flops a tile put 82 x 86 um at about 74% utilization.
      - medium
@@ -160,7 +162,8 @@ testbench's own README), and "flow" a stage or script of the layout flow.
      - high
      - The clock-gate wrapper ORs the synchronised reset into its enable.
      - Gate simulation from random starts. Four-state reset simulation.
-     - wrapper. Gate simulation: open.
+     - wrapper. Tile gate simulation 12 of 12. Four-state reset simulation
+       passes on RTL and netlists.
    * - DR-18
      - In back-to-back iterations row 63 would use the next iteration's row 0,
        and row 0 the stale duals of row 63.
@@ -200,7 +203,8 @@ testbench's own README), and "flow" a stage or script of the layout flow.
      - The trunk is built by script on double-width M6 and M7 with inverter
        repeaters.
      - Own insertion and skew script on the routed top, at both corners.
-     - open (clock tree)
+     - trunk built by script. Insertion 595 ps (slow) on the routed top.
+       The router drew the trunk's M6 runs at default width.
    * - DR-23
      - The macros' 50 ps input hold needs about four buffers on each of 276
        inputs a tile.
@@ -208,7 +212,8 @@ testbench's own README), and "flow" a stage or script of the layout flow.
      - Each macro pair is clocked 60 to 100 ps before its tile's north-edge
        registers.
      - Sign-off hold at the fast corner at the top. Hold-buffer share script.
-     - open (clock tree)
+     - macro pairs clocked 65 to 78 ps early, measured once on an earlier
+       routed top. Top hold at the fast corner: open on the stream ports.
    * - DR-24
      - The kit's Liberty gives both macro sizes about 4 mW, and a 1.0%/2.0%
        split of the drop leaves the top short.
@@ -216,7 +221,7 @@ testbench's own README), and "flow" a stage or script of the layout flow.
      - 0.5% in the tile and 2.5% at the top. The specification's macro powers
        are added to Liberty's. Feed points at the SoC's bumps.
      - Sign-off ``ir`` at both levels.
-     - open (routing)
+     - tile sign-off drop 0.41%. Top: see its sign-off record.
    * - DR-25
      - A path from an input port to an output port has 54 ps (streams) or
        168 ps (AXI4-Lite) after both port budgets.
@@ -252,7 +257,8 @@ testbench's own README), and "flow" a stage or script of the layout flow.
        The integration notes give that latency for each corner, and the SoC
        balances its own port registers to it.
      - Sign-off port budgets and port skew in ``func``.
-     - constraints
+     - constraints use the mean arrival. The integration notes give the
+       latency at each corner.
    * - R2-4
      - BUSY stays 1 after a core reset alone and blocks every later START. A
        configuration reset alone clears BUSY while the job runs on.

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the SoC that instantiates ``ofe_top``. The ports and
-registers are in :doc:`interface`.
+registers are in *Crowfoot-OFE interface*.
 
 Clocks
 ------
@@ -39,7 +39,7 @@ Resets
 Assert ``rst_core_n`` and ``rst_cfg_n`` together at power-up, and hold each for
 at least three cycles of its clock. ``rst_cfg_n`` is the AXI4-Lite interface
 reset: assert it together with the master's reset. Either reset may be asserted
-alone later with the outcome given in :doc:`interface`. Assert both resets on
+alone later with the outcome given in *Crowfoot-OFE interface*. Assert both resets on
 leaving test mode, because in test mode the reset synchronisers are bypassed.
 
 Test

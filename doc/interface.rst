@@ -3,7 +3,7 @@ Crowfoot-OFE interface
 
 This document gives what is seen at the ports and registers of ``ofe_top``, and
 at the ports of ``ofe_tile``, fully enough to verify the block from. The
-arithmetic and the job sequence are in :doc:`specification`.
+arithmetic and the job sequence are in *Crowfoot-OFE specification*.
 
 Clocks
 ------
@@ -136,7 +136,7 @@ port                dir   width  meaning
 ==================  ====  =====  ==============================================
 
 The cycle-level timing of the halo links is given in the section Tile schedule of
-:doc:`specification`.
+*Crowfoot-OFE specification*.
 
 Bit order of the chains: ``cmd`` is {valid, op[2:0], arg[19:0]} with valid in
 bit 23; ``ld`` is {valid, macro, tile[3:0], address[7:0], word[255:0]} with

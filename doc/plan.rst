@@ -6,8 +6,8 @@ the register block, the job sequencer, the ISP intake, the twelve frame macros,
 the warp unit, the flow output and the 24 state macros. Twelve instances of the
 hardened tile, ``ofe_tile``, sit in one row under their state macros. This
 document derives the floorplan, the clocking and the budgets. The arithmetic and
-the cycle-level rules are in :doc:`specification`, the ports and registers in
-:doc:`interface`.
+the cycle-level rules are in *Crowfoot-OFE specification*, the ports and registers in
+*Crowfoot-OFE interface*.
 
 Units
 -----
@@ -165,12 +165,12 @@ column beside the ISP intake, and the register block beside the west-edge pins.
 The ISP pins sit over the west end on the north edge, the NPU pins on the south
 edge.
 
-================  ========  =====================================
-tile edge         pins      layer
-================  ========  =====================================
-west and east     about 650 each  M4, two tracks a pin
-north             about 800  M3 and M5
-================  ========  =====================================
+================  ===============  =====================================
+tile edge         pins             layer
+================  ===============  =====================================
+west and east     about 650 each   M4, two tracks a pin
+north             about 800        M3 and M5
+================  ===============  =====================================
 
 Layers and power
 ----------------

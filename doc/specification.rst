@@ -10,8 +10,8 @@ level ``ofe_top`` and twelve instances of the hardened tile ``ofe_tile``.
 
 This document fixes the arithmetic, the data formats, the job sequence and every
 cycle-level rule that the reference model, the RTL and the testbench share. The
-ports and registers are listed in :doc:`interface`. The floorplan, clocking and
-budgets are derived in :doc:`plan`.
+ports and registers are listed in *Crowfoot-OFE interface*. The floorplan, clocking and
+budgets are derived in *Crowfoot-OFE implementation plan*.
 
 Window and stripes
 ------------------
@@ -215,7 +215,7 @@ A job runs these phases in order:
 
 The job then raises DONE. The throughput targets are at most 600 cycles an
 iteration and 6,400 cycles a warp pass, measured by the testbench as described
-in :doc:`interface`.
+in *Crowfoot-OFE interface*.
 
 Size
 ----

@@ -50,28 +50,89 @@ corner for hold, with the tiles and SRAMs by their timing views. Hold buffers
 and the SLVT share are those of ``cell_mix.py`` on the stage's DEF. The
 records are ``top_clock_tree.rst`` and ``top_route.rst``.
 
-===========================  ======  ===============  ================  ========  ===  ==================  =====
-run                          stage   setup WNS, TNS   hold WNS, TNS     overflow  DRC  hold buffers        SLVT
-===========================  ======  ===============  ================  ========  ===  ==================  =====
-``top_clock_tree`` (one      cts     -70.2, -1,417.7  +5.8, 0           none      none 4,381 cells, 5.85%  2.84%
-call)
-``top_clock_tree`` (gates    cts     -16.4, -19.4     +5.1, 0           none      none 4,196 cells, 5.34%  3.22%
-first)
-``top_route`` (abutted       final   -5.3, -40.4      -24.6, -1,464.9   91        9    not measured        not
-frame macros)                                                                                              measured
-``top_route`` (one delay     final   -14.3, -157.6    -10.5, -543.4     171       some 9,734 cells, 10.83% 4.20%
-cell, gap 0.144 um)
-``top_route`` (frame gap     final   -18.1, -851.3    -9.9, -406.6      219       24   8,571 cells, 9.91%  3.97%
-0.144 um)
-``top_route`` (frame gap     final   -1.9, -1.9       -28.1, -1,839.6   280       0    8,131 cells, 9.35%  3.62%
-0.096 um)
-``top_clock_tree``           final   +3.0, 0          -22.7, -1,151.0   255       0    8,387 cells, 9.52%  3.43%
-(clk_cfg with buffers)
-``top_signoff`` (M6 double   final   -6.4, -35.5      -19.1, -897.5     377       0    8,260 cells, 9.59%  3.89%
-width, chain ends)
-``top_signoff`` (chain ends  final   -20.2, -433.0    -8.5, -253.9      329       0    8,741 cells, 10.00% 4.19%
-fixed)
-===========================  ======  ===============  ================  ========  ===  ==================  =====
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS, TNS
+     - hold WNS, TNS
+     - overflow
+     - DRC
+     - hold buffers
+     - SLVT
+   * - ``top_clock_tree`` (one call)
+     - cts
+     - -70.2, -1,417.7
+     - +5.8, 0
+     - none
+     - none
+     - 4,381 cells, 5.85%
+     - 2.84%
+   * - ``top_clock_tree`` (gates first)
+     - cts
+     - -16.4, -19.4
+     - +5.1, 0
+     - none
+     - none
+     - 4,196 cells, 5.34%
+     - 3.22%
+   * - ``top_route`` (abutted frame macros)
+     - final
+     - -5.3, -40.4
+     - -24.6, -1,464.9
+     - 91
+     - 9
+     - not measured
+     - not measured
+   * - ``top_route`` (one delay cell, gap 0.144 um)
+     - final
+     - -14.3, -157.6
+     - -10.5, -543.4
+     - 171
+     - some
+     - 9,734 cells, 10.83%
+     - 4.20%
+   * - ``top_route`` (frame gap 0.144 um)
+     - final
+     - -18.1, -851.3
+     - -9.9, -406.6
+     - 219
+     - 24
+     - 8,571 cells, 9.91%
+     - 3.97%
+   * - ``top_route`` (frame gap 0.096 um)
+     - final
+     - -1.9, -1.9
+     - -28.1, -1,839.6
+     - 280
+     - 0
+     - 8,131 cells, 9.35%
+     - 3.62%
+   * - ``top_clock_tree`` (clk_cfg with buffers)
+     - final
+     - +3.0, 0
+     - -22.7, -1,151.0
+     - 255
+     - 0
+     - 8,387 cells, 9.52%
+     - 3.43%
+   * - ``top_signoff`` (M6 double width, chain ends)
+     - final
+     - -6.4, -35.5
+     - -19.1, -897.5
+     - 377
+     - 0
+     - 8,260 cells, 9.59%
+     - 3.89%
+   * - ``top_signoff`` (chain ends fixed)
+     - final
+     - -20.2, -433.0
+     - -8.5, -253.9
+     - 329
+     - 0
+     - 8,741 cells, 10.0%
+     - 4.19%
 
 The last row is the delivered top, whose record is ``top_signoff.rst``. It
 misses hold on the ISP and NPU stream ports and the hold-buffer limit, as
