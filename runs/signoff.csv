@@ -13,3 +13,21 @@ ofe_tile,setup_slack_ns,0.005055
 ofe_tile,synth_cells,37327
 ofe_tile,timed_endpoints,29028
 ofe_tile,wire_length_um,243916
+ofe_top,bench_cycles,45752
+ofe_top,bench_iteration_cycles,525
+ofe_top,bench_warp_cycles,6227
+ofe_top,bench_workload_from_ns,58
+ofe_top,bench_workload_to_ns,15298
+ofe_top,cell_area_um2,5401.72
+ofe_top,core_area_um2,237395
+ofe_top,die_area_um2,243298
+ofe_top,excepted_endpoints,10
+ofe_top,exceptions,7
+ofe_top,hold_slack_ns,-0.008741
+ofe_top,max_delays_ns,0.694
+ofe_top,period_ns,0.694
+ofe_top,power_mw,612.506
+ofe_top,setup_slack_ns,-0.019543
+ofe_top,synth_cells,17103
+ofe_top,timed_endpoints,68919
+ofe_top,wire_length_um,1.19878e+06
