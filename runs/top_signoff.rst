@@ -82,7 +82,9 @@ Summary lines of the delivered layout's run:
            fail drop/VDD: 2.9783 % (at most 2.5), 20.8 mV at g_tile[10].u_tile (1026.29, 58.462)
            fail drop/VSS: 2.6676 % (at most 2.5), 18.7 mV at g_tile[9].u_tile (939.696, 58.448)
 
-The misses stand in ``signoff/pending`` with their figures. The slack misses
+The misses stand in ``signoff/pending`` with their figures. The run ended
+SIGNOFF FAIL because the rows were written after it. With them, ``--only
+slack`` on the same layout reads OPEN. The slack misses
 share one cause at the ISP and NPU ports: their registers sit behind about
 565 ps of clock tree, and the 5% derates spread one register's early and late
 arrival by about 90 ps, which nearly closes the window that the 310 ps input
