@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline fixed at RTL freeze: 82 x 112.6 um, from 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9234

@@ -66,3 +66,8 @@ max = 600
 [[goal]]
 figure = "bench_warp_cycles"
 max = 6400
+
+# outline fixed at RTL freeze: 1,161.2 x 209.5 um, from the tile's outline at 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 243300
