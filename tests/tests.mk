@@ -64,7 +64,7 @@ CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED
 FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=build/ofe_top/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=build/ofe_top/6_final.spef \
   TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
 
-.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift checks
+.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks
 
 xcheck:
 	$(CHECK_SIM) scripts/checks/xcheck.sh
@@ -81,9 +81,12 @@ clock_tree_tile:
 scan_shift:
 	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist build/ofe_top/6_final.v --netlist build/ofe_tile/6_final.v
 
+channel:
+	python3 scripts/checks/channel.py build/ofe_top/6_final.def --tile-lef views/ofe_tile.lef --tech-lef $(TECH_LEF)
+
 # Run every project check; each runs even if an earlier one fails
 checks:
-	status=0; for check in xcheck clock_tree_tile clock_tree flat_timing scan_shift; do $(MAKE) $$check || status=1; done; exit $$status
+	status=0; for check in xcheck clock_tree_tile clock_tree flat_timing scan_shift channel; do $(MAKE) $$check || status=1; done; exit $$status
 
 # Both levels from RTL to GDS
 .PHONY: layout signoff
