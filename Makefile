@@ -33,7 +33,7 @@ ROUTE_VARS = $(LIB_VARS) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_
   RCX_RULES DONT_USE HOLD_CELLS FLOW_FREE_PORTS SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
 FINAL_VARS = $(LIB_VARS) SDC_FUNC RC_TCL RCX_RULES
 GDS_VARS = TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
-VIEW_VARS = SDC_FUNC RCX_RULES FLOW_FREE_PORTS MACRO_LIBS_SLOW MACRO_LIBS_FAST
+VIEW_VARS = LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
 
 # A level may run its own placement or clock tree script, and name the hooks that its scripts
 # source, so that their content enters the stamps. Settings that only those read go in
@@ -98,19 +98,51 @@ final: route
 	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/6_final.cell_mix.txt || true
 	@cat $(BUILD)/6_final.cell_mix.txt
 
-# Abstract and timing views of a hardened level, each corner from a session of its own
-VIEWS = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib
+# Abstract and timing views of a hardened level
+# Each mode is timed at each corner in a session of its own. The two views of a corner are merged
+# into one, whose arcs hold only while the scan enable has the mode's value, so that the next
+# level's case analysis picks the arcs of its mode.
+export SDC_SHIFT ?= $(SDC_FUNC:.func.sdc=.shift.sdc)
+export MACRO_LIBS_TYPICAL ?= $(MACRO_LIBS_SLOW:_slow.lib=_typical.lib)
+VIEW_DIR = $(BUILD)/7_views
+VIEW_SDC.func = $(SDC_FUNC)
+VIEW_SDC.shift = $(SDC_SHIFT)
+VIEW_MACRO_LIBS.slow = $(MACRO_LIBS_SLOW)
+VIEW_MACRO_LIBS.fast = $(MACRO_LIBS_FAST)
+VIEW_MACRO_LIBS.typical = $(MACRO_LIBS_TYPICAL)
+VIEWS = $(addprefix $(VIEW_DIR)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib)
+PIN_ORDER = $(BUILD)/$(DESIGN).pins.csv
+
+# $(1) mode, $(2) corner
+mode_view = $(call stage,$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib,flow/timing_view.tcl $(VIEW_SDC.$(1)) \
+  $(VIEW_MACRO_LIBS.$(2)) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS),VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+  VIEW_SDC=$(VIEW_SDC.$(1)) $(PNR_RUN) $(BUILD)/7_views.$(1).$(2).log flow/timing_view.tcl)
+
+# $(1) corner
+merged_view = $(call stage,$(VIEW_DIR)/$(DESIGN)_$(1).lib,scripts/merge_modes.py $(VIEW_DIR)/$(DESIGN)_func_$(1).lib \
+  $(VIEW_DIR)/$(DESIGN)_shift_$(1).lib,SCAN_ENABLE,python3 scripts/merge_modes.py --pin $(SCAN_ENABLE) \
+  --target 'make views LEVEL=$(LEVEL)' $(VIEW_DIR)/$(DESIGN)_func_$(1).lib $(VIEW_DIR)/$(DESIGN)_shift_$(1).lib \
+  $(VIEW_DIR)/$(DESIGN)_$(1).lib)
+
 views: final
-	$(call stage,$(BUILD)/7_views/$(DESIGN).lef,flow/abstract.tcl $(BUILD)/6_final.odb,TECH_LEF SC_LEFS,$(PNR_RUN) $(BUILD)/7_views.lef.log flow/abstract.tcl)
-	$(call stage,$(BUILD)/7_views/$(DESIGN)_slow.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_SLOW,VIEW_CORNER=slow $(PNR_RUN) $(BUILD)/7_views.slow.log flow/timing_view.tcl)
-	$(call stage,$(BUILD)/7_views/$(DESIGN)_fast.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_FAST,VIEW_CORNER=fast $(PNR_RUN) $(BUILD)/7_views.fast.log flow/timing_view.tcl)
-	$(call stage,$(BUILD)/7_views/$(DESIGN)_typical.lib,flow/timing_view.tcl $(SDC_FUNC) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(VIEW_VARS) LIB_TYPICAL,VIEW_CORNER=typical $(PNR_RUN) $(BUILD)/7_views.typical.log flow/timing_view.tcl)
+	$(call stage,$(VIEW_DIR)/$(DESIGN).lef,flow/abstract.tcl $(BUILD)/6_final.odb,TECH_LEF SC_LEFS,$(PNR_RUN) $(BUILD)/7_views.lef.log flow/abstract.tcl)
+	$(call mode_view,func,slow)
+	$(call mode_view,shift,slow)
+	$(call merged_view,slow)
+	$(call mode_view,func,fast)
+	$(call mode_view,shift,fast)
+	$(call merged_view,fast)
+	$(call mode_view,func,typical)
+	$(call mode_view,shift,typical)
+	$(call merged_view,typical)
 	@mkdir -p views
-	@for view in $(VIEWS); do cmp -s $(BUILD)/7_views/$$view views/$$view || { cp $(BUILD)/7_views/$$view views/$$view; echo "Updated views/$$view"; }; done
+	@for view in $(VIEWS) $(wildcard $(PIN_ORDER)); do \
+	  cmp -s $$view views/$${view##*/} || { cp $$view views/$${view##*/}; echo "Updated views/$${view##*/}"; }; \
+	done
 
 # Everything that the top level takes from this one
 handoff: views
-	@ls -l $(addprefix views/,$(VIEWS)) $(addprefix $(BUILD)/6_final.,gds def v spef sdc)
+	@ls -l $(VIEWS) $(addprefix $(BUILD)/6_final.,gds def v spef sdc)
 
 # Pictures of the placed and the routed level
 picture: place
