@@ -140,9 +140,15 @@ views: final
 	  cmp -s $$view views/$${view##*/} || { cp $$view views/$${view##*/}; echo "Updated views/$${view##*/}"; }; \
 	done
 
-# Everything that the top level takes from this one
+# Everything that the next level takes from this one, gathered in one folder. The netlists and
+# the constraints of both modes are written in one session, and a missing piece fails the target.
+# Without LEVEL on the command line, make handoff gathers both levels (tests/tests.mk).
+HANDOFF = $(BUILD)/handoff
+ifneq ($(origin LEVEL),file)
 handoff: views
-	@ls -l $(VIEWS) $(addprefix $(BUILD)/6_final.,gds def v spef sdc)
+	$(call stage,$(BUILD)/7_handoff/$(DESIGN).v,flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(BUILD)/6_final.odb $(BUILD)/6_final.spef,$(LIB_VARS),$(PNR_RUN) $(BUILD)/7_handoff.log flow/handoff.tcl)
+	python3 scripts/handoff.py --design $(DESIGN) --build $(BUILD) --mode-pin $(SCAN_ENABLE) $(HANDOFF)
+endif
 
 # Pictures of the placed and the routed level
 picture: place

@@ -102,3 +102,11 @@ signoff: layout
 	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the
+# Makefile's own handoff target gathers that level alone.
+ifeq ($(origin LEVEL),file)
+handoff:
+	$(LEVEL_MAKE) handoff LEVEL=ofe_tile
+	$(LEVEL_MAKE) handoff LEVEL=ofe_top
+endif
