@@ -85,6 +85,28 @@ reason = "asynchronous resets, asserted and released through two-flop synchronis
 committed = "signoff/ofe_top.bumps.toml"
 built = "build/ofe_top/ofe_top.bumps.toml"
 
+# Committed views of the tile, against those that make views writes from the tile's layout
+[[rebuilt]]
+committed = "views/ofe_tile.lef"
+built = "build/ofe_tile/7_views/ofe_tile.lef"
+
+[[rebuilt]]
+committed = "views/ofe_tile_slow.lib"
+built = "build/ofe_tile/7_views/ofe_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/ofe_tile_fast.lib"
+built = "build/ofe_tile/7_views/ofe_tile_fast.lib"
+
+[[rebuilt]]
+committed = "views/ofe_tile_typical.lib"
+built = "build/ofe_tile/7_views/ofe_tile_typical.lib"
+
+# Pin order of the stream edges, against the one that the top's floorplan writes
+[[rebuilt]]
+committed = "views/ofe_top.pins.csv"
+built = "build/ofe_top/ofe_top.pins.csv"
+
 # AXI4-Lite inputs that the register file has no use for
 [[allow]]
 what = "unread_input"
