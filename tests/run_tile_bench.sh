@@ -24,28 +24,34 @@ if ! python3 tb/tile/make_cases.py --check; then
   exit 1
 fi
 
-# Build the bench
+# Build the bench. Registers and memories start at zero unless a run asks for
+# random values.
 mkdir -p "$OUT"
 echo "tile bench: building $FILE_LIST into $OUT/obj"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ofe_tile_tb \
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+    --top-module ofe_tile_tb \
     --Mdir "$OUT/obj" -f "$FILE_LIST" -o Vofe_tile_tb > "$OUT/build.log" 2>&1; then
   tail -n 40 "$OUT/build.log"
   echo "tile bench: build failed, see $OUT/build.log"
   exit 1
 fi
 
-# Run each entry
 passed=0
 failed=0
 summary=()
-started=$(date +%s.%N)
-for run in "${RUNS[@]}"; do
+
+# Run one entry and judge it by its exit status and its last line
+run_one() {
+  local start=$1
+  local run=$2
+  local start_args=$3
+  local name log run_started status seconds last verdict cycles line
   name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
-  log="$OUT/$name.log"
-  echo "tile bench: running $run"
+  log="$OUT/${start}_$name.log"
+  echo "tile bench: running $run from the $start start"
   run_started=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$OUT/obj/Vofe_tile_tb" $run +period_ns=$PERIOD_NS > "$log" 2>&1
+  "$OUT/obj/Vofe_tile_tb" $start_args $run +period_ns=$PERIOD_NS > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_started" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -55,12 +61,23 @@ for run in "${RUNS[@]}"; do
   else
     verdict=FAIL
     failed=$((failed + 1))
-    grep -m 5 "^ERROR" "$log"
+    grep -m 5 "^ERROR\|%Fatal\|%Error" "$log"
   fi
   cycles=$(sed -n 's/^FIGURE cycles //p' "$log")
-  line=$(printf '%-4s  %-60s  %6s cycles  %5.2f s' "$verdict" "$run" "${cycles:-?}" "$seconds")
+  line=$(printf '%-4s  %-7s  %-60s  %6s cycles  %5.2f s' "$verdict" "$start" "$run" "${cycles:-?}" "$seconds")
   echo "tile bench: $line"
   summary+=("$line")
+}
+
+# Run each entry as sign-off runs it, then again from random registers and
+# memories. Seed 4 starts the lanes in a state that breaks their rate before
+# the reset has acted.
+started=$(date +%s.%N)
+for run in "${RUNS[@]}"; do
+  run_one signoff "$run" ""
+done
+for run in "${RUNS[@]}"; do
+  run_one random "$run" "+verilator+rand+reset+2 +verilator+seed+4"
 done
 total=$(echo "$(date +%s.%N) - $started" | bc)
 
