@@ -363,10 +363,19 @@ word from ``ul_e_i`` on ``ul_w_o`` (other tiles)        ``t + 1``
 ======================================================  =========================
 
 From its ``ITERATE`` to the cycle of its last write a tile must receive no other
-command, no load word addressed to it and no ``UNLOAD`` that names it. A tile
-on the unload chain passes the east input on unchanged in every cycle except
-those in which it puts its own word on the chain. An ``ITERATE`` with count 0
-does nothing.
+command, no load word addressed to it and no ``UNLOAD`` that names it. An
+``ITERATE`` with count 0 does nothing.
+
+A tile passes every valid item from ``ul_e_i`` to ``ul_w_o`` unchanged, except
+in the cycles in which it puts its own word on the chain. The word of
+``ul_w_o`` changes only with a valid item. In an idle cycle ``ul_w_o`` has its
+valid bit clear and repeats the word of the last valid item that the tile put
+out, its own or its east neighbour's, and the word of an idle input is not
+passed on. The tile also takes the word on ``ul_e_i`` in every cycle of its
+own reset, which ends in the first cycle in which ``rst_w_n`` is high again.
+Until the first valid item after a reset, the idle word is therefore the one
+on ``ul_e_i`` in that cycle. This holds when no ``UNLOAD`` of the tile is on
+its way as the reset begins.
 
 Constants for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

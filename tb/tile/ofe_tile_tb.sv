@@ -176,6 +176,7 @@ module ofe_tile_tb;
   int reads_checked = 0;
   int writes_checked = 0;
   int unloads_checked = 0;
+  int idle_words_checked = 0;
   int halos_checked = 0;
   int chain_cycles_checked = 0;
   int iteration_period = 0;
@@ -184,6 +185,8 @@ module ofe_tile_tb;
   // Stimulus position
   int drive_cycle = 0;
   int iterate_end = 0;
+  int east_quiet_from = NEVER;
+  int east_quiet_until = NEVER;
 
   function automatic logic [255:0] random_word();
     logic [255:0] word;
@@ -196,8 +199,8 @@ module ofe_tile_tb;
     return ($urandom % 100) < percent;
   endfunction
 
-  // Compare chain items. An idle item carries no payload, so only its valid
-  // bit is compared.
+  // Compare command and load items. Only the valid bit of an idle item is
+  // compared, because no rule fixes its payload on these chains.
   function automatic bit same_item(logic [269:0] actual, logic [269:0] expected, int width);
     if (actual[width - 1] !== expected[width - 1])
       return 1'b0;
@@ -384,6 +387,32 @@ module ofe_tile_tb;
     cycle <= cycle + 1;
   end
 
+  // Expected unload chain output. The tile's word register loads only with a
+  // valid item, and from ul_e_i in every cycle of its reset.
+  logic [256:0] unload_expected = '0;
+  logic [255:0] unload_held = '0;
+  bit           unload_from_east = 1'b0;
+
+  task automatic expect_unload(int at);
+    logic [256:0] east;
+    east = ul_history[(at - 1) & 7];
+    unload_from_east = 1'b0;
+    if (at >= 2 && rst_history[(at - 2) & 7] !== 1'b1) begin
+      unload_expected = {1'b0, east[255:0]};
+    end
+    else if (unload_plan.exists(at)) begin
+      unload_expected = {1'b1, unload_plan[at]};
+    end
+    else if (east[256] === 1'b1) begin
+      unload_expected = east;
+      unload_from_east = 1'b1;
+    end
+    else begin
+      unload_expected = {1'b0, unload_held};
+    end
+    unload_held = unload_expected[255:0];
+  endtask
+
   // Drive the neighbour links and the unload chain's east input
   always @(negedge clk_core) begin
     if (flow_in_plan.exists(cycle))
@@ -394,7 +423,7 @@ module ofe_tile_tb;
       halo_w_i <= dual_in_plan[cycle];
     else
       halo_w_i <= 22'($urandom);
-    if (unload_slot.exists(cycle))
+    if (unload_slot.exists(cycle) || (cycle >= east_quiet_from && cycle < east_quiet_until))
       ul_e_i <= {1'b0, random_word()};
     else
       ul_e_i <= {chance(50), random_word()};
@@ -457,6 +486,7 @@ module ofe_tile_tb;
   always @(negedge clk_core) begin
     int at;
     at = cycle;
+    expect_unload(at);
 
     if (at >= 2 && rst_e_n !== rst_history[(at - 1) & 7])
       report_error($sformatf("rst_e_n %b, expected %b", rst_e_n, rst_history[(at - 1) & 7]));
@@ -471,13 +501,19 @@ module ofe_tile_tb;
         report_error($sformatf("ld_e_o %h, expected %h", ld_e_o, ld_history[(at - 1) & 7]));
       if (unload_plan.exists(at)) begin
         unloads_checked++;
-        if (ul_w_o !== {1'b1, unload_plan[at]})
+        if (ul_w_o !== unload_expected)
           report_error($sformatf("ul_w_o valid %b, expected an unloaded word: %s", ul_w_o[256],
                                  word_difference(unload_plan[at], ul_w_o[255:0])));
         unload_plan.delete(at);
       end
-      else if (!same_item(ul_w_o, ul_history[(at - 1) & 7], 257)) begin
-        report_error($sformatf("ul_w_o %h, expected the east input %h", ul_w_o, ul_history[(at - 1) & 7]));
+      else if (unload_from_east) begin
+        if (ul_w_o !== unload_expected)
+          report_error($sformatf("ul_w_o %h, expected the east input %h", ul_w_o, unload_expected));
+      end
+      else begin
+        idle_words_checked++;
+        if (ul_w_o !== unload_expected)
+          report_error($sformatf("ul_w_o %h, expected idle with the last word %h", ul_w_o, unload_expected));
       end
 
       // Check the macro pins
@@ -546,12 +582,16 @@ module ofe_tile_tb;
     idle_until(drive_cycle + 1 + cycles);
   endtask
 
-  // Reset the tile and judge its outputs again once it has settled
+  // Reset the tile and judge its outputs again once it has settled. The
+  // unload chain stays idle from the release into the judged cycles, so that
+  // they show the word that the tile took in its last cycle of reset.
   task automatic reset_tile(int cycles);
     judge_until = drive_cycle;
     drop_plans_after(drive_cycle);
     rst_w_n <= 1'b0;
     idle(cycles);
+    east_quiet_from = drive_cycle + 1;
+    east_quiet_until = east_quiet_from + SETTLE_CYCLES + 4;
     step(idle_command(), idle_load());
     rst_w_n <= 1'b1;
     judge_from = drive_cycle + SETTLE_CYCLES;
@@ -643,8 +683,9 @@ module ofe_tile_tb;
       report_error($sformatf("%0d planned checks were never reached", missed));
     if (iteration_period != ITERATION_CYCLES)
       report_error($sformatf("iteration period %0d cycles, expected %0d", iteration_period, ITERATION_CYCLES));
-    $display("checked: %0d macro reads, %0d macro writes, %0d unloaded words, %0d halo values, %0d chain cycles",
-             reads_checked, writes_checked, unloads_checked, halos_checked, chain_cycles_checked);
+    $display("checked: %0d macro reads, %0d macro writes, %0d unloaded words, %0d idle unload words,",
+             reads_checked, writes_checked, unloads_checked, idle_words_checked);
+    $display("  %0d halo values, %0d chain cycles", halos_checked, chain_cycles_checked);
     $display("FIGURE iteration_cycles %0d", iteration_period);
     $display("FIGURE cycles %0d", drive_cycle);
     if (errors != 0) begin
