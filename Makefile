@@ -56,8 +56,8 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: synth floorplan pdn scan place cts grt route final views handoff picture picture_route \
-  check_floorplan clean_level
+.PHONY: synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
+  check_floorplan clean_level tcl
 
 # Synthesis
 synth:
@@ -91,9 +91,14 @@ grt: cts
 route: grt
 	$(call stage,$(BUILD)/5_2_route.odb,flow/load.tcl flow/detail_route.tcl $(SDC_FUNC) $(BUILD)/5_1_grt.odb,$(ROUTE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_2_route.log flow/detail_route.tcl)
 
+# Engineering change on the routed layout: the last setup, hold, slew and load misses, with a list
+# of what it changed in 5_3_eco.rpt
+eco: route
+	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl flow/eco.tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log flow/eco.tcl)
+
 # Extraction, final timing, the final database and DEF, then the GDS
-final: route
-	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
+final: eco
+	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(SDC_FUNC) $(BUILD)/5_3_eco.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,flow/gds.py $(BUILD)/6_final.def,$(GDS_VARS),klayout -zz -r flow/gds.py > $(BUILD)/6_final.gds.log 2>&1)
 	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/6_final.cell_mix.txt || true
 	@cat $(BUILD)/6_final.cell_mix.txt
@@ -161,6 +166,10 @@ picture_route: final
 CHECKED_DEF ?= $(BUILD)/3_place.def
 check_floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_3_scan.def --placed $(CHECKED_DEF)
+
+# Run a script of one's own with this level's settings, for reports between stages
+tcl:
+	$(PNR_RUN) $(BUILD)/$(notdir $(SCRIPT)).log $(SCRIPT)
 
 # Remove this level's results
 clean_level:

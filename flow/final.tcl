@@ -1,7 +1,7 @@
 # Final timing and layout
 
 source flow/load.tcl
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/5_3_eco.odb
 
 # Write the layout before extraction, which drops the router's patches from the database
 write_db $::env(BUILD)/6_final.odb

@@ -55,6 +55,10 @@ export CTS_NDR ?= half
 export HOLD_MARGIN ?= 5
 export GRT_ADJUSTMENT ?= 0.25
 
+# Engineering change after routing: it repairs only what misses by more than these margins
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN ?= 0
+
 # Clock wires: the tree's upper nets route from M4 up, and their estimate takes the RC of M4 and M5
 export MIN_CLOCK_LAYER ?= M4
 export CLOCK_WIRE_LAYERS ?= M4 M5
