@@ -59,9 +59,15 @@ The clock enters at the west edge. The top builds a trunk to the row centre and
 splits it in halves down to each tile's clock pin at the middle of its north
 edge, in the strip of top-level rows between the macro row and the tile row.
 The path to the farthest tile pin is at least 1.11 mm. The trunk is therefore
-built by script on double-width M6 and M7 with inverter repeaters. The west-end
-logic and the ``clk_cfg`` registers get branches of matched delay, built from
-the same wire and repeaters, so that they track the trunk across corners.
+built by script on wide (0.16 um) M6 and M7 with SLVT ``BUFx16f`` repeaters at
+most 130 um apart. The kit's width table allows no width between the default
+0.032 um and 0.16 um. Buffers are used rather than inverters because their
+input capacitance is a third of a matching inverter's, and the capacitance
+range of the kit's input pins (about 30%) otherwise adds to the 5% derates: with
+inverters, one register's early and late clock arrival lay 112 ps apart at the
+slow corner, which closed the window of the stream ports. The west-end logic
+and the ``clk_cfg`` registers get branches of matched delay, built from the
+same wire and repeaters, so that they track the trunk across corners.
 
 ================================  ==========
 budget at the slow corner         value
@@ -117,10 +123,17 @@ clock and resets the logic synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The tile reset enters each tile on its west edge and passes
 east one register a tile. Full scan uses mux-D scan flops, swapped in after the
 floorplan. The ASAP7 scan flop has only an inverted output, so the chains
-invert. Each of the eight ``clk_core`` chains runs from ``scan_in[i]`` through
-the top's flops, east through one segment of every tile, turns at tile 11 and
-returns west through a second segment of every tile to ``scan_out[i]``. One
-chain serves ``clk_cfg``. Shift runs at 200 MHz on both clock ports.
+invert. Each of the eight ``clk_core`` chains runs from ``scan_in[i]`` into
+tile 0, east through one segment of every tile, turns at tile 11, returns west
+through a second segment of every tile and ends in the top's own flops before
+``scan_out[i]``. One chain serves ``clk_cfg``. Shift runs at 200 MHz on both
+clock ports.
+
+The top's flops are stitched by location after placement and reordered once
+the clock tree is built. Each segment then takes the flops of one leaf buffer
+in a row, and the leaves in bins of 8 ps of clock arrival, in falling order, so
+that no shift path runs into a leaf clocked more than 8 ps later than its own. Stitched by
+location alone, about 6,100 delay cells padded the shift paths between leaves.
 
 Floorplan
 ---------
@@ -186,6 +199,11 @@ SoC's bumps over the block, not every strap. Sign-off adds the specification's
 4 mW for each 256 x 256 macro and 1.5 mW for each 256 x 64 macro to the power
 that the kit's Liberty gives, so its drop is never kinder than the
 specification's assumption.
+
+Sign-off's drop analysis draws each tile's current at the middle of each of
+the tile's M5 supply straps. The top therefore centres a VSS and VDD pair of
+its M6 straps on the tiles' middle row, so that this current enters M6 through
+the vias at that row rather than through 2 um of the tile's 0.12 um strap.
 
 Budgets
 -------

@@ -8,9 +8,11 @@ set spacing $::env(CLOCK_REPEATER_SPACING)
 set trunk_cells {}
 set trunk_nets {}
 
-# Route the trunk and the matched branches on double-width, double-spaced M6 and M7
-# The nets into the tiles and the macro chains are short and keep the default rule.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Route the trunk and the matched branches on wide M6 and M7
+# The kit's width table allows no double width: 0.16 um is the narrowest width above the default
+# of 0.032 um, and a router given 0.064 um drew the default instead. Wires over 0.033 um wide need
+# 0.072 um of space. The nets into the tiles and the macro chains are short and keep the default rule.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 
 proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }

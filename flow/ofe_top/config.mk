@@ -108,14 +108,16 @@ PLACE_LEVEL_VARS = SCAN_CLOCKS
 # double-width M6 and M7. Each macro pair leads its tile's registers by 60 to 100 ps at the slow
 # corner, so that the macros' 50 ps input hold needs no delay cells.
 CTS_SCRIPT = flow/ofe_top/cts.tcl
-CTS_HOOKS = flow/ofe_top/clock_trunk.tcl
-export CLOCK_REPEATER = INVx13_ASAP7_75t_SL
+CTS_HOOKS = flow/ofe_top/clock_trunk.tcl flow/ofe_top/scan_order.tcl
+export CLOCK_REPEATER = BUFx16f_ASAP7_75t_SL
 export CLOCK_REPEATER_SPACING = 130
 export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 export MACRO_CLOCK_LEAD_MIN = 60
 export MACRO_CLOCK_LEAD_MAX = 100
-CTS_LEVEL_VARS = CLOCK_REPEATER CLOCK_REPEATER_SPACING CLOCK_MACRO_BUFFER CLOCK_BRANCH_BUFFER MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX
+# Scan reorder after the tree: leaves are taken in bins of this many ps of clock arrival
+export SCAN_ORDER_BIN = 8
+CTS_LEVEL_VARS = SCAN_ORDER_BIN CLOCK_REPEATER CLOCK_REPEATER_SPACING CLOCK_MACRO_BUFFER CLOCK_BRANCH_BUFFER MACRO_CLOCK_LEAD_MIN MACRO_CLOCK_LEAD_MAX
 
 # Placement
 # Test mode stays held at 0: it switches the reset synchronisers' bypass, and the raw reset paths

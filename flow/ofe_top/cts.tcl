@@ -19,6 +19,9 @@ set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 source flow/ofe_top/clock_trunk.tcl
 report_cts
 
+# Reorder the scan chains by clock leaf
+source flow/ofe_top/scan_order.tcl
+
 # Read the constraints again, so that port delays count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
