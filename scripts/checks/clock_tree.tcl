@@ -153,6 +153,66 @@ if {$level eq "ofe_top"} {
   judge "skew between clk_cfg and clk_core, crossings" $worst_crossing $cfg_core_skew_limit
 }
 
+# Report the lead of each tile's state macros over the registers that drive and take their pins
+# The plan clocks each pair 60 to 100 ps before those registers at the slow corner, so that the
+# macros' input hold needs no delay cells. At the fast corner the lead is reported only.
+if {$level eq "ofe_top"} {
+  set lead_low 60
+  set lead_high 100
+  set leads {}
+  foreach tile $tiles {
+    lassign $tile index cell name
+    set macros [get_cells -quiet "g_tile\\\[$index\\\].u_state*.u_macro"]
+    if {[llength $macros] != 2} {
+      stop "found [llength $macros] state macros for tile $index, expected 2"
+    }
+    set macro_arrivals {}
+    set data_pins {}
+    foreach macro $macros {
+      set clock_pin [get_pins -of_objects $macro -filter "direction == input && name == clk"]
+      if {[llength $clock_pin] != 1} {
+        stop "no clock pin on [get_full_name $macro]"
+      }
+      set late [get_property $clock_pin arrival_max_rise]
+      set early [get_property $clock_pin arrival_min_rise]
+      if {$late eq "" || $early eq ""} {
+        stop "no clock arrival at [get_full_name $clock_pin]"
+      }
+      lappend macro_arrivals [expr {($late + $early) / 2.0}]
+      lappend data_pins {*}[get_pins -of_objects $macro -filter "direction == input && name != clk"]
+    }
+    set register_pins {}
+    foreach path [find_timing_paths -to $data_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set launch [get_full_name [[get_property $path startpoint] instance]]
+      if {[dict exists $clock_pin_of $launch] && [string first "$name/" $launch] == 0} {
+        lappend register_pins [dict get $clock_pin_of $launch]
+      }
+    }
+    if {![llength $register_pins]} {
+      stop "no register of $name drives its state macros"
+    }
+    set registers [lindex [spread $register_pins] 3]
+    set lead [expr {$registers - [tcl::mathfunc::max {*}$macro_arrivals]}]
+    lappend leads $lead
+    puts [format "%s: tile %2d macro lead %6.1f ps over %d registers at %.1f ps" $check $index $lead \
+      [llength $register_pins] $registers]
+  }
+  set least_lead [tcl::mathfunc::min {*}$leads]
+  set most_lead [tcl::mathfunc::max {*}$leads]
+  if {$corner eq "slow"} {
+    set verdict [expr {$least_lead >= $lead_low ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    puts [format "%s: %-44s %7.1f ps (limit at least %g ps): %s" $check "macro clock lead, least" $least_lead \
+      $lead_low $verdict]
+    judge "macro clock lead, most" $most_lead $lead_high
+  } else {
+    puts [format "%s: macro clock lead %.1f to %.1f ps at the %s corner, reported only" $check $least_lead \
+      $most_lead $corner]
+  }
+}
+
 # Give the verdict. The check was seen to fail on the placed tile before its
 # clock tree, with 1,167 ps of skew and 1,605 ps of insertion delay.
 if {$dry_run ne "none"} {
