@@ -21,3 +21,9 @@ equiv:
 	SYNTH="$(SYNTH)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_NETLIST="$(EQUIV_NETLIST)" \
 	  EQUIV_MACRO_LIBS="$(EQUIV_MACRO_LIBS)" EQUIV_IGNORED="$(EQUIV_IGNORED)" EQUIV_HELD="$(EQUIV_HELD)" \
 	  EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh
+
+# Proofs that the surviving mutants change no output
+.PHONY: mutant_proofs
+mutant_proofs:
+	SYNTH="$(SYNTH)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BUDGET=$(EQUIV_BUDGET) MUTANTS="$(MUTANTS)" \
+	  tools/mutant_proofs.sh
