@@ -43,13 +43,20 @@ layout built from commit 8a97111. Summary lines of its output:
    figures: bench_iteration_cycles=512 bench_cycles=2963 synth_cells=37327 die_area_um2=9233.2 core_area_um2=9020.3 cell_area_um2=6397.2 wire_length_um=2.4392e+05 power_mw=28.267 period_ns=0.694 setup_slack_ns=0.005055 hold_slack_ns=0.003843 timed_endpoints=29028 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS ofe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-Mutant survivors, all three read as changing no output:
+Mutant survivors of ``signoff run signoff/ofe_tile.toml --only mutants`` (into
+``build/signoff/h_mut_tile``), which caught 28 of 30 mutants and 19 of 20 in
+control logic:
 
-* ``ofe_lane.sv`` ``rho_q[27]`` inverted: the register accumulates over two cycles and
-  feeds itself, so the inverted sign bit is added twice and cancels modulo
-  2**28 before any reader sees the final value.
-* ``ofe_tile_seq.sv`` flush count enable inverted: the count wraps to zero over
-  the 512 cycles of every iteration and then counts the flush on the other
-  phase, which moves no macro access.
-* ``ofe_clk_gate.sv`` reset term of the row buffer's gate stuck at 0: the row
-  buffer has no reset, and every entry is written before it is read.
+==========================================================  ==========================================
+survivor                                                    outcome
+==========================================================  ==========================================
+12, ``ofe_tile_seq.sv`` flush count enable inverted          proved equal at ``ofe_tile_seq``
+                                                            (``make mutant_proofs``, ``flush_count``)
+15, ``ofe_lane.sv`` ``g_lane[1]`` ``rho_q[27]`` inverted     open: differs only for an ``ITERATE``
+                                                            during a run, which the interface forbids
+91, ``ofe_clk_gate.sv`` row buffer gate's reset term         open: the proof at ``ofe_tile`` ended
+stuck at 0                                                  without an answer in 900 s
+==========================================================  ==========================================
+
+The reasons are given in the testbench's README, section "Mutants that no run
+can catch".
