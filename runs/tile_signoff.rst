@@ -50,9 +50,9 @@ control logic:
 ==========================================================  ==========================================
 survivor                                                    outcome
 ==========================================================  ==========================================
-12, ``ofe_tile_seq.sv`` flush count enable inverted          proved equal at ``ofe_tile_seq``
+12, ``ofe_tile_seq.sv`` flush count enable inverted         proved equal at ``ofe_tile_seq``
                                                             (``make mutant_proofs``, ``flush_count``)
-15, ``ofe_lane.sv`` ``g_lane[1]`` ``rho_q[27]`` inverted     open: differs only for an ``ITERATE``
+15, ``ofe_lane.sv`` ``g_lane[1]`` ``rho_q[27]`` inverted    open: differs only for an ``ITERATE``
                                                             during a run, which the interface forbids
 91, ``ofe_clk_gate.sv`` row buffer gate's reset term         open: the proof at ``ofe_tile`` ended
 stuck at 0                                                  without an answer in 900 s
