@@ -6,7 +6,8 @@ working concrete cases through it: pin and area counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below has its failing case, its severity, the
 fix now in the plan, and the test or run that covers it. A second reading of the
-plan added the cases R2-1 to R2-4.
+plan added the cases R2-1 to R2-4, and a reading of the changed clock trunk, scan
+order and power grid added R3-1 to R3-4.
 
 The column "status" gives what the covering test or run showed. "bench" names
 a run of the top-level testbench, and "flow" a stage or script of the layout
@@ -268,3 +269,44 @@ flow.
        until the core level has been sampled.
      - Bench: each reset alone in mid-job, then a START.
      - bench
+   * - R3-1
+     - Port flops behind about 600 ps of matched branch leave no window for a
+       budget counted from the clock pin, and one register's early and late
+       arrival already spans 112 ps at the slow corner.
+     - high
+     - Budgets count from the mean clock arrival at the registers (R2-3). The
+       trunk and branches use buffer repeaters, whose small input capacitance
+       narrows one register's spread to 84 ps (slow) and 57 ps (fast).
+     - Sign-off setup and hold on the stream ports at both corners.
+     - open: the flow's trial layout met setup and hold on the ports; sign-off not yet run on it
+   * - R3-2
+     - The matched branches share only the clock pin with the trunk (and
+       ``clk_cfg`` nothing), so the derates open 48 to 62 ps of timed skew
+       between the two clocks against the 30 ps budget, and about 56 ps on
+       west-end paths into tile 0.
+     - medium
+     - No change. The 30 ps budget is held on mid arrival by the clock-tree
+       check, and the flow pads the crossings and the paths into tile 0 for
+       hold. Their delay cells count in the hold-buffer share.
+     - Clock-tree check, sign-off hold at the fast corner, hold-buffer share.
+     - open: not yet run on the rebuilt top
+   * - R3-3
+     - A scan order in rising clock arrival makes every hop between leaves
+       capture on the later clock, up to 16 ps late across adjacent bins.
+     - medium
+     - The leaves are taken in falling order of clock arrival, so that a hop
+       captures at most one bin (8 ps) later.
+     - Sign-off hold in ``shift`` at the fast corner, hold-buffer share, scan
+       shift simulation.
+     - flow: falling order adopted; not yet signed off
+   * - R3-4
+     - Centring M6 on the tiles' middle row improves the drop analysis, whose
+       tile current is drawn at that row, and not the silicon.
+     - medium
+     - The tile's straps are fed at every M6 crossing (26 along each strap),
+       as before, and the tile's own run counts the drop from its straps to
+       its cells. The alignment takes out only the 2 um of strap that the
+       analysis places between its feed point and the nearest via. A flat
+       drop run of both levels was not made.
+     - Sign-off drop at the top, tile's own drop.
+     - open: the alignment broke the router's result (520 shorts at extraction) and was taken out; the drop stays listed

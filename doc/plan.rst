@@ -200,11 +200,6 @@ SoC's bumps over the block, not every strap. Sign-off adds the specification's
 that the kit's Liberty gives, so its drop is never kinder than the
 specification's assumption.
 
-Sign-off's drop analysis draws each tile's current at the middle of each of
-the tile's M5 supply straps. The top therefore centres a VSS and VDD pair of
-its M6 straps on the tiles' middle row, so that this current enters M6 through
-the vias at that row rather than through 2 um of the tile's 0.12 um strap.
-
 Budgets
 -------
 
