@@ -33,13 +33,16 @@ proc next_flops {net} {
   return $found
 }
 
-# Find the end of a segment: the pin that the last flop drives towards the output port
+# Find the end of a segment: the pin that the last flop drives towards the output port. Walk back
+# only through buffers that drive nothing else, since a buffer that repair shared between the port
+# and functional loads must stay on the flop that it serves.
 proc segment_end {name} {
   set block [ord::get_db_block]
   set term [$block findBTerm $name]
   set net [$term getNet]
   set driver [$net getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set input [[$driver getInst] findITerm A]
     set net [$input getNet]
     set last $input
