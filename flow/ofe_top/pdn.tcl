@@ -8,14 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails of the top-level rows and the mesh up to the bumps
 # M8 and M9 carry the current from the bumps along the row. Their 6 um pitch and the 5.4 um pitch
-# of M7 keep the estimated drop under 2% of the supply, within the top's 2.5% share. The M6 straps
-# are double width, because with 0.288 um the tiles' supply pins read 3.0% of drop at sign-off
-# while the top's own rows read 1.0%: the tiles' current enters through M6 alone.
+# of M7 keep the estimated drop under 2% of the supply, within the top's 2.5% share. The tiles'
+# current enters through M6 alone, along the tiles' 0.12 um M5 straps, whose resistance (about
+# 4 ohm/um) dominated: with a strap pair every 4.32 um the tiles' supply pins read 3.0% of drop at
+# sign-off at either M6 width (0.288 or 0.576 um). A pair every 2.16 um, of the same metal share, halves the longest
+# M5 run to an M6 strap and doubles the vias into each tile strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.0 -offset 2.0
