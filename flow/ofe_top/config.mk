@@ -125,3 +125,11 @@ CTS_LEVEL_VARS = SCAN_ORDER_BIN CLOCK_REPEATER CLOCK_REPEATER_SPACING CLOCK_MACR
 export FLOW_FREE_PORTS = scan_en
 export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 10
+
+# Engineering change after routing
+# Sign-off's extraction puts about 12% more delay on the clk_cfg and clk_core trees at the fast
+# corner than the flow's, and the port inputs' hold, counted from one reference register's early
+# arrival to the capturing register's late one, gets no common-path credit for it: on the AXI4-Lite
+# inputs sign-off read 9.9 ps less hold than the flow (-0.8 ps against +9.1 ps). The change pads
+# every path under 15 ps of hold in the flow, which leaves those inputs about 5 ps at sign-off.
+export ECO_HOLD_MARGIN = 15
