@@ -95,12 +95,13 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Every level through the sign-off command, then the project checks
+# Every level through the sign-off command, then the project checks and the handoff of both levels
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
 	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the

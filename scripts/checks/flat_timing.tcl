@@ -44,7 +44,8 @@ proc crossing {sender inputs kind} {
   return [list [get_property $worst slack] [llength $misses]]
 }
 
-# Time every boundary in both directions, with each worst path in the report file
+# Time every boundary in both directions, and the unload chain's inputs alone, which pass a
+# multiplexer inside the tile before their register; each worst path goes into the report file
 set report [setting FLAT_REPORT build/checks/flat_timing_$corner.rpt]
 file mkdir [file dirname $report]
 close [open $report w]
@@ -57,7 +58,8 @@ for {set k 0} {$k < $tile_count - 1} {incr k} {
   set name "tile $k to tile [expr {$k + 1}]"
   set directions [list \
     eastbound $west [edge_pins $east {_w_i(\[|$)|^rst_w_n$}] \
-    westbound $east [edge_pins $west {_e_i(\[|$)}]]
+    westbound $east [edge_pins $west {_e_i(\[|$)}] \
+    unload $east [edge_pins $west {^ul_e_i(\[|$)}]]
   foreach {direction sender inputs} $directions {
     if {![llength $inputs]} {
       stop "$name $direction: no link pins found"
