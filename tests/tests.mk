@@ -95,11 +95,13 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Every level through the sign-off command, then the project checks and the handoff of both levels
+# Every level through the sign-off command, then the project checks and the handoff of both levels.
+# A release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
+SIGNOFF_FLAGS ?=
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/ofe_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/ofe_top.toml || status=1; \
+	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ofe_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
