@@ -134,8 +134,44 @@ records are ``top_clock_tree.rst`` and ``top_route.rst``.
      - 8,741 cells, 10.0%
      - 4.19%
 
-The last row is the delivered top, whose record is ``top_signoff.rst``. It
-misses hold on the ISP and NPU stream ports and the hold-buffer limit, as
+   * - ``top_closure`` (scan by leaf, rising 8 ps bins, buffered trunk)
+     - final
+     - +9.5, 0
+     - +9.0, 0
+     - 309
+     - 0
+     - 3,186 cells, 3.98%
+     - 4.55%
+   * - ``top_closure`` (falling bins, commit c2b57a0)
+     - final
+     - +16.3, 0
+     - +9.1, 0
+     - 347
+     - 0
+     - 3,203 cells, 3.97%
+     - 4.62%
+   * - ``top_closure`` (M6 pairs every 2.16 um)
+     - final
+     - +27.0, 0
+     - +9.7, 0
+     - 775
+     - 0
+     - 2,751 cells, 3.35%
+     - 6.18%
+   * - ``top_closure`` (and hold padded to 15 ps)
+     - final
+     - +13.5, 0
+     - +15.2, 0
+     - 775
+     - 0
+     - 4,594 cells, 5.36%
+     - 5.86%
+
+The row of 8872b51 (chain ends fixed) was the top delivered before the
+closure work, whose record is ``top_signoff.rst``. It
+missed hold on the ISP and NPU stream ports and the hold-buffer limit, as
 ``top_route.rst`` explains, and setup by 20.2 ps on the register block's paths
-between the two clocks. Overflow is
+between the two clocks. The rows of ``top_closure`` are described in
+``top_closure.rst``; the last of them is the released top's recipe, whose
+release run is recorded in ``release.rst``. Overflow is
 that of global routing, over the quarter of the tracks that it holds back.
