@@ -103,11 +103,13 @@ signoff: layout
 	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ofe_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_top || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the
-# Makefile's own handoff target gathers that level alone.
+# Makefile's own handoff target gathers that level alone. A recipe of this Makefile names each level
+# itself, since the Makefile exports LEVEL and a plain $(MAKE) handoff then hands off the tile alone.
 ifeq ($(origin LEVEL),file)
 handoff:
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile

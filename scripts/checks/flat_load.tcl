@@ -109,7 +109,58 @@ foreach {scope spef} $spefs {
 if {$dry_run eq "none"} {
   set ::clock_tree_built 1
 }
-read_sdc [setting SDC]
+# The port budgets count from the register nearest the mean clock arrival of the top's own
+# registers: at the top the tiles are hardened blocks, whose registers the constraints' helper
+# leaves out. Flat, the helper would count the tiles' registers too and take a register inside a
+# tile as the reference. So the top's constraints are read from a copy that keeps the helper to
+# registers outside the tiles, as at the top's sign-off.
+set sdc [setting SDC]
+if {$level eq "ofe_top"} {
+  set keep_top {
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  error "flat timing: the helper defines no ::clock_arrival::sinks"
+}
+catch {rename ::clock_arrival::sinks_all ""}
+rename ::clock_arrival::sinks ::clock_arrival::sinks_all
+proc ::clock_arrival::sinks {clock} {
+  set kept {}
+  dict for {corner pins} [::clock_arrival::sinks_all $clock] {
+    dict for {pin time} $pins {
+      if {[string first / [get_full_name [$pin instance]]] < 0} {
+        dict set kept $corner $pin $time
+      }
+    }
+  }
+  return $kept
+}
+}
+  set copy build/checks/[file rootname [file tail $sdc]].flat.sdc
+  file mkdir [file dirname $copy]
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set output [open $copy w]
+  set found 0
+  foreach line [split $text \n] {
+    puts $output $line
+    if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
+      puts $output $keep_top
+      incr found
+    }
+  }
+  close $output
+  if {$found != 1} {
+    stop "$sdc sources the signoff helper $found times, not once"
+  }
+  set sdc $copy
+}
+read_sdc $sdc
 if {$dry_run eq "none"} {
   set_propagated_clock [all_clocks]
+}
+if {$level eq "ofe_top"} {
+  foreach clock {clk_core clk_cfg} {
+    set reference [at_mean_arrival $clock]
+    puts "$::check: $clock port budgets count from [expr {[llength $reference] > 2 ? [get_full_name [lindex $reference 3]] : {the clock pin}}]"
+  }
 }
