@@ -8,7 +8,7 @@ ofe_tile,excepted_endpoints,0
 ofe_tile,exceptions,4
 ofe_tile,hold_slack_ns,0.003843
 ofe_tile,period_ns,0.694
-ofe_tile,power_mw,28.2669
+ofe_tile,power_mw,28.264
 ofe_tile,setup_slack_ns,0.005055
 ofe_tile,synth_cells,37327
 ofe_tile,timed_endpoints,29028
@@ -18,16 +18,16 @@ ofe_top,bench_iteration_cycles,525
 ofe_top,bench_warp_cycles,6227
 ofe_top,bench_workload_from_ns,58
 ofe_top,bench_workload_to_ns,15298
-ofe_top,cell_area_um2,5401.72
+ofe_top,cell_area_um2,5205.86
 ofe_top,core_area_um2,237395
 ofe_top,die_area_um2,243298
 ofe_top,excepted_endpoints,10
 ofe_top,exceptions,7
-ofe_top,hold_slack_ns,-0.008741
+ofe_top,hold_slack_ns,0.008479
 ofe_top,max_delays_ns,0.694
 ofe_top,period_ns,0.694
-ofe_top,power_mw,612.506
-ofe_top,setup_slack_ns,-0.019543
+ofe_top,power_mw,612.427
+ofe_top,setup_slack_ns,0.013189
 ofe_top,synth_cells,17103
 ofe_top,timed_endpoints,68919
-ofe_top,wire_length_um,1.19878e+06
+ofe_top,wire_length_um,1.21532e+06
