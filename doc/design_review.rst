@@ -278,7 +278,9 @@ flow.
        trunk and branches use buffer repeaters, whose small input capacitance
        narrows one register's spread to 84 ps (slow) and 57 ps (fast).
      - Sign-off setup and hold on the stream ports at both corners.
-     - open: the flow's trial layout met setup and hold on the ports; sign-off not yet run on it
+     - release run: every port met at every corner in both modes; worst
+       setup +13.2 ps (``isp_valid``, slow), worst hold +8.5 ps
+       (``axi_araddr[7]``, fast), after the change stage padded hold to 15 ps
    * - R3-2
      - The matched branches share only the clock pin with the trunk (and
        ``clk_cfg`` nothing), so the derates open 48 to 62 ps of timed skew
@@ -289,7 +291,9 @@ flow.
        check, and the flow pads the crossings and the paths into tile 0 for
        hold. Their delay cells count in the hold-buffer share.
      - Clock-tree check, sign-off hold at the fast corner, hold-buffer share.
-     - open: not yet run on the rebuilt top
+     - release run: clock-tree check 7.0 ps (slow) and 12.1 ps (fast)
+       between the clocks at the crossings; sign-off hold met; hold buffers
+       5.36% of the top's cell area
    * - R3-3
      - A scan order in rising clock arrival makes every hop between leaves
        capture on the later clock, up to 16 ps late across adjacent bins.
@@ -298,7 +302,9 @@ flow.
        captures at most one bin (8 ps) later.
      - Sign-off hold in ``shift`` at the fast corner, hold-buffer share, scan
        shift simulation.
-     - flow: falling order adopted; not yet signed off
+     - release run: sign-off hold in ``shift`` met at every corner (worst
+       +8.5 ps at the fast corner, on a port); the scan-shift check passes on
+       all nine chains; hold buffers 5.36%
    * - R3-4
      - Centring M6 on the tiles' middle row improves the drop analysis, whose
        tile current is drawn at that row, and not the silicon.
@@ -309,4 +315,9 @@ flow.
        analysis places between its feed point and the nearest via. A flat
        drop run of both levels was not made.
      - Sign-off drop at the top, tile's own drop.
-     - open: the alignment broke the router's result (520 shorts at extraction) and was taken out; the drop stays listed
+     - The alignment broke the router's result (520 shorts at extraction)
+       and was taken out. The M6 pairs were put every 2.16 um instead, at
+       the same share of M6, which shortens every tile strap's run to a top
+       strap, not only the analysis' feed point. Release run: top 2.15%
+       (VDD) and 2.05% (VSS), tile 0.35% and 0.41%; the worst point is still
+       a tile's middle row

@@ -2,77 +2,193 @@ Integration notes
 =================
 
 These notes are for the SoC that instantiates ``ofe_top``. The ports and
-registers are in *Crowfoot-OFE interface*.
+registers are in *Crowfoot-OFE interface*. Every figure names the run that
+gave it; the runs are recorded in ``runs/``. ``R`` is the release run of
+``runs/release.rst``: the whole sign-off of both levels and the project's
+checks on the layouts built from one clean checkout.
+
+Figures that rest on the SRAMs' timing views are estimates, because the kit
+gives those macros a typical view only (see SRAM caveats below). Figures of
+the top that rest on the tile are taken from the tile's own abstract and
+timing views, except where flat timing is named.
 
 Clocks
 ------
 
-Drive ``clk_core`` at 1.44 GHz and ``clk_cfg`` at 720 MHz from one source, with
-rising edges together. Inside the block the ``clk_cfg`` tree is matched to the
-``clk_core`` branch of the west end within 30 ps at both corners, so the phase
-between the two clock ports must stay within 20 ps at the block's pins. The
-block times the two clocks as synchronous and has no synchroniser between them.
+Drive ``clk_core`` at 1.44 GHz (694 ps) and ``clk_cfg`` at 720 MHz (1,388 ps)
+from one source, with rising edges together at the block's two clock pins.
+The block times the two clocks as synchronous, with 20 ps of setup and 8 ps of
+hold uncertainty on each, and has no synchroniser between them. Its sign-off
+takes no phase error between the two pins: any that the SoC leaves comes out
+of the slack of the register pairs that cross between the clocks.
+
+Inside the block the ``clk_cfg`` tree is a matched branch, built to the
+arrival of ``clk_core`` at the west end. The project's clock-tree check (R)
+gives these arrivals from the flow's extraction, each register's arrival taken
+midway between its early and late arrival:
+
+=============================================  ==================  ==================
+figure                                         slow                fast
+=============================================  ==================  ==================
+``clk_core`` at the top's own registers, mean  560.5 ps            369.4 ps
+(earliest to latest)                           (543.6 to 617.0)    (353.6 to 406.6)
+``clk_core`` at each tile's registers, mean    576.6 to 597.3 ps   374.2 to 392.9 ps
+``clk_cfg`` at its 165 registers, mean         555.8 ps            373.6 ps
+skew between the clocks at the 83 register     7.0 ps              12.1 ps
+pairs that cross (limit 30 ps)
+latest register (insertion, limit 646 ps)      617.0 ps            406.6 ps
+=============================================  ==================  ==================
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every port budget of the block counts from the mean clock arrival at the
-block's own port registers, not from the clock pin. The block's port registers
-sit behind its clock tree, and their insertion delay at each corner is given in
-the table below once the tree is built. Balance the ISP, NPU and AXI4-Lite
-master registers of the SoC to the same arrival, or the budgets do not hold.
+Every port budget of the block counts from the clock arrival at the block's
+own port registers, not from the clock pin. The constraints name, for each
+clock, the register whose arrival is nearest the mean arrival of that clock's
+registers, and count the port delays from its clock pin. Balance the SoC's ISP
+source, NPU sink and AXI4-Lite master registers to that arrival, or the budgets
+do not hold:
 
-=======================  ===============  ============
-port group               budget           reference
-=======================  ===============  ============
-``isp_*`` inputs         310 ps           ``clk_core`` at the port registers
-``npu_*`` outputs        310 ps           ``clk_core`` at the port registers
-``axi_*`` both ways      600 ps           ``clk_cfg`` at the port registers
-=======================  ===============  ============
+=======================  ===============  ==============================
+port group               budget           counted from
+=======================  ===============  ==============================
+``isp_*`` inputs,        310 ps, minimum  ``clk_core`` at the reference
+``npu_ready``            0 ps             register
+``npu_*`` outputs,       310 ps, minimum  ``clk_core`` at the reference
+``isp_ready``            0 ps             register
+``axi_*`` both ways,     600 ps, minimum  ``clk_cfg`` at the reference
+``irq``                  0 ps             register
+=======================  ===============  ==============================
 
-The mean clock arrival at the block's port registers, measured by sign-off on
-the routed top with its extracted parasitics, is:
+The mean clock arrival at the port registers, which the SoC balances to, is
+sign-off's (R), from its own extraction of the routed top:
 
-=========  ==================  ==================
-corner     ``clk_core``        ``clk_cfg``
-=========  ==================  ==================
-slow       573 ps              575 ps
-typical    484 ps              497 ps
-fast       441 ps              460 ps
-=========  ==================  ==================
+=========  ==============================  ==============================
+corner     ``clk_core``, 274 registers     ``clk_cfg``, 85 registers
+=========  ==============================  ==============================
+slow       571.8 ps (spread 22.2 ps)       566.9 ps (spread 0.8 ps)
+typical    466.8 ps (spread 13.9 ps)       469.9 ps (spread 0.6 ps)
+fast       411.2 ps (spread 12.5 ps)       418.9 ps (spread 0.5 ps)
+=========  ==============================  ==============================
 
-These figures rest on the SRAMs' typical-only views and are estimates.
+The spread is the largest distance of one port register from the mean, which
+sign-off holds within 5% of the period. Sign-off times each port from the
+reference register's early arrival for hold and its late arrival for setup,
+with no common-path credit between that register and the capturing one: on the
+worst AXI4-Lite input at the fast corner the reference's early arrival was
+391.5 ps and the capturing register's late arrival 446.0 ps (R). The SoC's
+own registers see the same derates, so leave the same allowance on its side.
+With it the block met every port at every corner (R): the worst setup was
++13.2 ps at the slow corner on ``isp_valid`` and the worst hold +8.5 ps at the
+fast corner on ``axi_araddr[7]``.
 
 Resets
 ------
 
 Assert ``rst_core_n`` and ``rst_cfg_n`` together at power-up, and hold each for
-at least three cycles of its clock. ``rst_cfg_n`` is the AXI4-Lite interface
-reset: assert it together with the master's reset. Either reset may be asserted
-alone later with the outcome given in *Crowfoot-OFE interface*. Assert both resets on
-leaving test mode, because in test mode the reset synchronisers are bypassed.
+at least three cycles of its clock. Each reset is asynchronous at the pin and
+passes a two-flop synchroniser of its own clock, so the logic behind it resets
+two to three cycles after the pin and releases two to three cycles after the
+pin is released. ``rst_cfg_n`` is the AXI4-Lite interface reset: assert it
+together with the master's reset. Either reset may be asserted alone later,
+with the outcome given in *Crowfoot-OFE interface*, section Resets. In test
+mode the synchronisers are bypassed, so assert both resets on leaving test
+mode.
 
 Test
 ----
 
 Scan shift runs at 200 MHz on both clock ports with ``test_mode`` and
-``scan_en`` high. There are eight ``clk_core`` chains (``scan_in[7:0]`` to
-``scan_out[7:0]``) and one ``clk_cfg`` chain (``scan_cfg_in`` to
-``scan_cfg_out``). The scan flops have only an inverted output, so each chain
-inverts an odd or even number of times as its length gives.
+``scan_en`` held high and both resets released. Sign-off's shift mode gives
+the tester 1,000 ps after a shift edge to drive every input and strobes every
+output 1,000 ps before the next edge, both counted from the port registers'
+clock as above.
+
+=================================  ======  ==========================
+chain                              flops   ``scan_out`` against
+                                           ``scan_in``
+=================================  ======  ==========================
+``scan_in[0]`` to ``scan_out[0]``  10,996  same
+``scan_in[n]`` to ``scan_out[n]``  11,009  inverted
+for n = 1, 3, 5, 7
+``scan_in[n]`` to ``scan_out[n]``  10,997  inverted
+for n = 2, 4, 6
+``scan_cfg_in`` to                 165     inverted (``clk_cfg``)
+``scan_cfg_out``
+=================================  ======  ==========================
+
+The lengths and polarities are those of the project's scan-shift check on the
+released netlists (R), which shifts 256 pattern bits through every chain of the
+flat gate-level netlist. The scan flops have only an inverted output, so a
+chain inverts when its length is odd. The ``clk_core`` chains run through every tile and end in the top's
+own flops; each segment is ordered by clock leaf, so no shift path captures on
+a leaf clocked more than 8 ps later than its own.
 
 Power
 -----
 
-The drop budget is shared as 0.5% in the tile and 2.5% at the top. The top's
-analysis takes its feed points at the SoC's bumps over the block. The SRAM
-power assumed for the drop is 4 mW for each 256 x 256 macro and 1.5 mW for
-each 256 x 64 macro, added to the power that the kit's Liberty gives.
+The static drop budget is 3% of the supply on each rail, shared as 0.5% in the
+tile and 2.5% at the top. The top's analysis takes its feed points under the
+SoC's bumps: each rail has a bump every 50 um in both directions, the two rails
+offset by 25 um, each on a 16 um pad, and the block is fed on its own M9 straps
+where they pass under one of the rail's pads. The SoC must provide bumps at
+least that dense over the block, or its own analysis must show the same
+drop at the block's M9. With them the drop is:
+
+=========  ================  =================  ===========================================
+rail       top (limit 2.5%)  tile (limit 0.5%)  worst point of the top
+=========  ================  =================  ===========================================
+VDD        2.15%, 15.0 mV    0.35%, 2.5 mV      ``g_tile[3]``'s pin at (421.49, 58.46) um
+VSS        2.05%, 14.3 mV    0.41%, 2.8 mV      ``g_tile[9]``'s pin at (939.70, 58.45) um
+=========  ================  =================  ===========================================
+
+Together the two levels use 2.50% (VDD) and 2.45% (VSS) of the 3% on each
+rail.
+
+The figures are sign-off's (R) at the workload's power. The top's include the
+SRAMs at an assumed 4 mW for each 256 x 256 macro and 1.5 mW for each
+256 x 64 macro, added to the power that the kit's Liberty gives, and they draw
+each tile's current at the middle of each of the tile's M5 straps.
+
+Power at the workload (the top-level testbench's workload run, simulated on the
+final netlists with their parasitics at the typical corner): 612.4 mW in all,
+of which 28.26 mW in each tile by the tile's own run (R). The SRAMs' share
+rests on the assumed figures above, so the total is an estimate.
+
+Pins
+----
+
+The ISP stream's 131 pins sit on M5 on the north edge, from x = 4.2 um to
+116.5 um (``isp_valid``, ``isp_last``, ``isp_ready``, then ``isp_data[0]`` to
+``isp_data[127]`` from west to east). The NPU stream's 131 pins sit on M5 on
+the south edge, from x = 70.0 um to 119.9 um in the same order. The AXI4-Lite,
+clock, reset, interrupt and scan ports are on M4 on the west edge. The order
+of the ISP and NPU pins, with layer and position, is in
+``views/ofe_top.pins.csv``, which the top's sign-off compares with the one that
+the floorplan writes. Route the SoC's stream registers to those pins.
+
+SRAM caveats
+------------
+
+* The kit's SRAM macros (``fakeram7_256x256`` for the 24 state macros and
+  ``fakeram_256x64`` for the 12 frame macros) have a typical Liberty view only.
+  The block's slow and fast corners take that view with a 10% derate (late
+  1.10, early 0.90), so every timing figure on a path through an SRAM is an
+  estimate.
+* The kit has no GDS for these macros. The top's GDS holds them as empty cells
+  with their LEF pins, so the block's DRC and LVS do not see inside them. The
+  SoC must merge the SRAMs' layout from the memory supplier.
+* Their power is assumed as above.
 
 Hand-off views
 --------------
 
-The block is delivered as the top's GDS and netlist, the tile's abstract (LEF)
-and timing views for each corner, SPEF, the constraints for each mode, and the
-pin order for the ISP and NPU edges. ``make handoff`` builds them into
-``views/``.
+``make handoff`` builds, for each level, into ``build/LEVEL/handoff/``: the
+GDS (the top's with the tiles' layout merged), the LEF abstract, the timing
+views at the slow, fast and typical corners (arcs of the functional and the
+shift mode in one view, each arc enabled by the value of ``scan_en``), the
+netlists with and without the physical-only cells, the SPEF and the
+constraints of each mode. The committed copies of the tile's and the top's
+abstracts and timing views, and the top's pin order, are in ``views/``; the
+same target rebuilds them there, and the top's sign-off fails when the tile's
+views or the pin order differ from the rebuilt ones.

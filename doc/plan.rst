@@ -104,6 +104,20 @@ east and west edge registers of one tile                   at most 10
 total                                                      about 70
 =========================================================  =====
 
+One link input deviates from "no logic between". The unload chain's word input
+``ul_e_i[255:0]`` passes a 2:1 multiplexer inside the receiving tile, which
+puts the tile's own read word on the chain during its ``UNLOAD``, and its valid
+bit ``ul_e_i[256]`` passes an OR gate before the valid register and drives the
+enable of the word register's clock gate. The logic sits inside the tile, so
+the channel still holds none, and it adds delay to these paths, which helps
+hold. A register ahead of the multiplexer would make two registers a tile on
+the unload chain, against the chain's timing in *Crowfoot-OFE specification*
+(one register a tile). The flat timing check reports these inputs
+on a line of their own: on the released layout (release run) their worst setup
+slack over the eleven boundaries is 143.7 ps at the slow corner and
+407.8 ps at the fast one, and their worst hold slack 241.6 ps at
+the slow corner and 97.3 ps at the fast one.
+
 Stage budget
 ~~~~~~~~~~~~
 
@@ -199,6 +213,15 @@ SoC's bumps over the block, not every strap. Sign-off adds the specification's
 4 mW for each 256 x 256 macro and 1.5 mW for each 256 x 64 macro to the power
 that the kit's Liberty gives, so its drop is never kinder than the
 specification's assumption.
+
+A tile's current reaches the top's grid only through M6 straps crossing its
+0.12 um M5 straps, about 4 ohm a micron, so the run of M5 between a tile cell
+and the nearest M6 strap sets much of the drop at the tiles. The top's M6
+carries a VDD and VSS pair of 0.288 um straps every 2.16 um, and M7 straps of
+0.544 um every 5.4 um, under M8 and M9 straps of 1.6 um every 6 um. With a
+pair every 4.32 um, of twice the width, the tiles' supply pins read 2.98% of
+drop at sign-off; every 2.16 um they read 2.15% (release run,
+``runs/top_closure.rst``).
 
 Budgets
 -------
