@@ -70,7 +70,7 @@ to 226.7 ps, skew 27.8 ps). The ``clk_cfg`` branch keeps the trunk's 10 stages
 and makes up its shallower leaf tree with 9 ``BUFx12f_ASAP7_75t_SL``, so that
 both branches have the same mix of inverters, wire and buffers.
 
-Figures of the delivered top, from ``scripts/checks/clock_tree.tcl`` on the
+Figures of the top as built at the time, from ``scripts/checks/clock_tree.tcl`` on the
 extracted layout, each register midway between early and late:
 
 ===============================================  ==========  ==========  ======
@@ -100,7 +100,8 @@ The router drew the trunk's M6 runs at the default width, marked ``TAPER`` in
 the DEF, although the nets carry the rule ``clock_trunk``, so the trunk is
 single-width M6. M6's width table in the technology LEF admits 0.032, 0.16,
 0.288 um and wider but not the 0.064 um of a double width, which is the likely
-reason. A rule at 0.16 um was not tried.
+reason. A rule at 0.16 um was not tried here; it was later, and the trunk of
+the released top is drawn at 0.16 um (``top_closure.rst``).
 
 The branches are matched at the slow corner only, and the fast corner
 is checked afterwards. The ``clk_cfg`` branch matches through buffers, not

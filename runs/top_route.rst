@@ -72,8 +72,8 @@ which the clock tree stage met on placed wires and which miss hold by up to
 layout holds 8,387 hold buffers, 9.52% of the cell area, against the limit of
 7%, and ``make final`` stops on that check.
 
-Figures of the delivered top
-----------------------------
+Figures of the top as built at the time
+---------------------------------------
 
 ================================  ===================================
 figure                            value
@@ -95,5 +95,6 @@ Not checked
 Sign-off was not run on the top. The flat check ``flat_timing.tcl`` passes
 every tile boundary but fails the whole block (setup -39.4 ps on the NPU
 outputs at the slow corner, hold -52.2 ps at the fast corner), because its
-mean clock arrival counts the tiles' registers too. The GDS holds no layout
+mean clock arrival counts the tiles' registers too. The check later kept the
+ports' reference to the top's own registers (``top_closure.rst``). The GDS holds no layout
 for the kit's SRAMs, which have none (``GDS_ALLOW_EMPTY``).
