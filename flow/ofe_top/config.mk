@@ -104,9 +104,10 @@ PLACE_LEVEL_VARS = SCAN_CLOCKS
 
 # Clock tree
 # The clk_core trunk, the state macros' chains and the matched branches of the west end and of
-# clk_cfg are built by script. Repeaters are the largest SLVT inverter, at most 130 um apart on
-# double-width M6 and M7. Each macro pair leads its tile's registers by 60 to 100 ps at the slow
-# corner, so that the macros' 50 ps input hold needs no delay cells.
+# clk_cfg are built by script. Repeaters are the largest SLVT buffer, at most 130 um apart on
+# 0.16 um M6 and M7, because a buffer's input capacitance varies less than an inverter's and so
+# spreads a register's early and late arrival less. Each macro pair leads its tile's registers by
+# 60 to 100 ps at the slow corner, so that the macros' 50 ps input hold needs no delay cells.
 CTS_SCRIPT = flow/ofe_top/cts.tcl
 CTS_HOOKS = flow/ofe_top/clock_trunk.tcl flow/ofe_top/scan_order.tcl
 export CLOCK_REPEATER = BUFx16f_ASAP7_75t_SL
