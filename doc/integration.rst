@@ -148,7 +148,8 @@ rail.
 The figures are sign-off's (R) at the workload's power. The top's include the
 SRAMs at an assumed 4 mW for each 256 x 256 macro and 1.5 mW for each
 256 x 64 macro, added to the power that the kit's Liberty gives, and they draw
-each tile's current at the middle of each of the tile's M5 straps.
+each tile's whole current at one node, the tile's centre, which is where the
+top's figure is worst; the top's own cells read at most 0.91%.
 
 Power at the workload (the top-level testbench's workload run, simulated on the
 final netlists with their parasitics at the typical corner): 612.4 mW in all,

@@ -119,10 +119,13 @@ Static drop
 Sign-off's drop analysis of 8872b51 read 2.98% (VDD) and 2.67% (VSS) against
 the top's 2.5%, worst at the tiles' supply pins at y = 58.46 um, the middle of
 the tile. The top's own cells beside the tiles read about 0.5%. The analysis
-draws each tile's current at the middle of each of the tile's M5 straps, which
-is about 2 um of 0.12 um M5 (about 8 ohm) from the nearest M6 strap of the top,
-whose pairs stood every 4.32 um. Doubling the M6 width had moved the figure
-only from 3.05% to 2.98%, since the M5 run, not M6, was the resistance.
+takes each tile as one sink: its voltage file holds one terminal a tile, at the
+tile's centre (for ``g_tile[3]`` at 421.49, 58.46 um), so the tile's whole
+current, about 40 mA at its 28.3 mW, enters the grid at one node of the M5
+strap there. That node lay about 2 um of 0.12 um M5 (about 8 ohm) from the
+nearest M6 strap of the top, whose pairs stood every 4.32 um. Doubling the M6
+width had moved the figure only from 3.05% to 2.98%, since the M5 run, not M6,
+was the resistance.
 
 ===================================  ==========================================
 trial                                result
@@ -141,5 +144,10 @@ wide (the same share of M6)          edges (347 before), 0 router violations, se
 The denser pairs halve the longest M5 run to a strap and double the vias into
 each tile strap, for every cell of the tile and not only at the analysis' feed
 point (plan review R3-4). They were adopted (commit efd8111). The worst point
-is still the middle of a tile's strap, so the figure still rests on the
-analysis drawing a tile's current at one point of each strap.
+is still the centre of a tile, so the figure still rests on the analysis
+drawing a whole tile's current at one node. In the released layout the top's
+own cells read at most 0.91% (VDD, at the west end), and the top's cells in
+the tiles' row at most 0.47%, against 2.15% at the tiles' centre nodes
+(voltage file of the release run's analysis). A flat analysis of both levels,
+which would spread the tiles' current over their cells, was not made, and no
+breakdown of the drop by layer was drawn from the analysis.
