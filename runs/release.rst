@@ -14,7 +14,8 @@ command on ``signoff/ofe_tile.toml`` and ``signoff/ofe_top.toml`` with
 levels (``make handoff`` for the tile and for the top). It exited with 0. The
 clone was left with no change to any committed file: the recorded figures in
 ``runs/signoff.csv`` and the rebuilt views in ``views/`` equal the committed
-ones. Commits after 0575f69 change documents alone.
+ones. Commits after 0575f69 change documents and one comment in
+``flow/ofe_top/config.mk``, and no setting, script or source.
 
 An earlier call of the same command, on a fresh clone of commit 845ee99 with
 the same flow, gave the same layouts and the same sign-off figures, and showed
