@@ -86,8 +86,10 @@ setup and hold in the flow and at sign-off (c2b57a0 and the release).
 The trunk's non-default rule asked for twice the default width on M6 and M7,
 which the kit's width table does not allow (0.032 um, then 0.16 um), so the
 router had drawn the trunk at the default width. The rule is now 0.16 um at
-0.072 um spacing. In the routed DEF of c2b57a0, 40 nets carry the rule and
-their M6 and M7 runs are drawn without ``TAPER``, that is at the rule's width.
+0.072 um spacing. In the released DEF, 40 nets carry the rule, and of their
+4,661 um of M6 and M7 only 31.8 um, in 45 pieces of at most 3.7 um next to
+pins and vias, is marked ``TAPER`` (the default width); the rest is drawn at
+the rule's width.
 
 Hold at the AXI4-Lite inputs
 ----------------------------
