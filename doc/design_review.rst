@@ -204,8 +204,10 @@ flow.
      - The trunk is built by script on double-width M6 and M7 with inverter
        repeaters.
      - Own insertion and skew script on the routed top, at both corners.
-     - trunk built by script. Insertion 595 ps (slow) on the routed top.
-       The router drew the trunk's M6 runs at default width.
+     - release run: trunk of ``BUFx16f`` repeaters built by script (R3-1) on
+       0.16 um M6 and M7, tapered to the default width on 31.8 um of
+       4,661 um next to pins. Insertion 617.0 ps (slow) and 406.6 ps (fast)
+       at the latest register.
    * - DR-23
      - The macros' 50 ps input hold needs about four buffers on each of 276
        inputs a tile.
@@ -213,8 +215,9 @@ flow.
      - Each macro pair is clocked 60 to 100 ps before its tile's north-edge
        registers.
      - Sign-off hold at the fast corner at the top. Hold-buffer share script.
-     - macro pairs clocked 65 to 78 ps early, measured once on an earlier
-       routed top. Top hold at the fast corner: open on the stream ports.
+     - release run: the clock-tree check's macro lead is 73.5 to 74.1 ps at
+       the slow corner (61.0 to 61.4 ps fast); sign-off hold met at the fast
+       corner, hold buffers 5.36% of the top's cell area.
    * - DR-24
      - The kit's Liberty gives both macro sizes about 4 mW, and a 1.0%/2.0%
        split of the drop leaves the top short.
