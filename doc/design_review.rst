@@ -225,7 +225,7 @@ flow.
      - 0.5% in the tile and 2.5% at the top. The specification's macro powers
        are added to Liberty's. Feed points at the SoC's bumps.
      - Sign-off ``ir`` at both levels.
-     - tile sign-off drop 0.41%. Top: see its sign-off record.
+     - release run: tile 0.35% (VDD) and 0.41% (VSS), top 2.15% and 2.05%.
    * - DR-25
      - A path from an input port to an output port has 54 ps (streams) or
        168 ps (AXI4-Lite) after both port budgets.
@@ -262,7 +262,8 @@ flow.
        balances its own port registers to it.
      - Sign-off port budgets and port skew in ``func``.
      - constraints use the mean arrival. The integration notes give the
-       latency at each corner.
+       latency at each corner. Release run: every port met, port skew within
+       22.2 ps (``clk_core``) and 0.8 ps (``clk_cfg``) of the mean.
    * - R2-4
      - BUSY stays 1 after a core reset alone and blocks every later START. A
        configuration reset alone clears BUSY while the job runs on.
