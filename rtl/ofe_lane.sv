@@ -510,4 +510,9 @@ module ofe_lane
     return 11'(rounded >>> (5'd15 + 5'(shift)));
   endfunction
 
+  // The front takes at most one pixel every other cycle (the spacing that the comment at the top relies on).
+  // Judged only out of reset; a testbench that starts from random registers holds assertions off until its
+  // reset has reached the lane.
+  a_front_rate: assert property (@(posedge clk_core) disable iff (!rst_n) front_valid_i |-> !front_age[1]);
+
 endmodule

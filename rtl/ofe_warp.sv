@@ -177,6 +177,10 @@ module ofe_warp (
     odd_state <= odd_in;
   end
 
+  // A returned word leaves a cycle free for its odd pixel. Judged only out of reset; a testbench that starts
+  // from random registers holds assertions off until its reset has reached the unit.
+  a_word_rate: assert property (@(posedge clk_core) disable iff (!rst_n) !(word_valid && odd_pending));
+
   // Present the even pixel, then the odd one
   assign pixel_valid = word_valid | odd_pending;
   assign pixel_state = (odd_pending | zero_pass) ? odd_state : ul_word_i[73:0];

@@ -28,6 +28,4 @@ rtl/ofe_warp_interp.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
 tb/macros/fakeram7_256x256.sv
 tb/macros/fakeram_256x64.sv
-tb/checks/ofe_lane_rate_check.sv
-tb/checks/ofe_warp_rate_check.sv
 tb/ofe_tb.sv

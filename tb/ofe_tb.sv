@@ -2116,7 +2116,11 @@ module ofe_tb;
       default: watchdog_cycles = 90000;
     endcase
 
+    // The design's assertions judge state that a random start leaves open until
+    // the power-up reset has reached every tile
+    $assertoff;
     power_up();
+    $asserton;
     case (test_name)
       "workload": test_workload();
       "registers": test_registers();

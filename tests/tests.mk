@@ -5,7 +5,7 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
-.PHONY: test model_test unit_test bench tile_bench function early ci ci_flow_tile ci_flow_top
+.PHONY: test model_test unit_test assertion_controls bench tile_bench function early ci ci_flow_tile ci_flow_top
 
 SIGNOFF = signoff
 
@@ -19,6 +19,11 @@ unit_test:
 	$(MAKE) -C tests/unit/tile row
 	tests/unit/warp/run.sh 1
 	tests/unit/top/run.sh
+	tests/assertion_controls.sh
+
+# Show that each of the design's rate assertions stops a run of an RTL copy that breaks its rate
+assertion_controls:
+	tests/assertion_controls.sh
 
 # Run every run of the top-level testbench
 bench:

@@ -12,5 +12,4 @@ rtl/ofe_tile.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
 rtl/ofe_sram_256x256.sv
 tb/macros/fakeram7_256x256.sv
-tb/checks/ofe_lane_rate_check.sv
 tb/tile/ofe_tile_tb.sv

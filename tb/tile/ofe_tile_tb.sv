@@ -717,7 +717,11 @@ module ofe_tile_tb;
     read_case();
 
     // Reset, decoy parameters and start state
+    // The design's assertions judge state that a random start leaves open until
+    // the first reset has reached the lanes
+    $assertoff;
     reset_tile(RESET_CYCLES);
+    $asserton;
     idle(4);
     send_params(1'b1);
     load_state(load_macro);

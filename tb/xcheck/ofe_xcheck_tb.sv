@@ -352,6 +352,9 @@ module ofe_xcheck_tb;
   initial begin : stimulus
     $display("xcheck: four-state reset check of ofe_top");
 
+    // The design's assertions judge state that is unknown until the power-up reset has acted
+    $assertoff;
+
     // Refuse a simulator or a start state that hides unknowns
     #(CORE_PERIOD / 4.0);
     if (!$isunknown(four_state_probe))
@@ -371,6 +374,7 @@ module ofe_xcheck_tb;
     #(CORE_PERIOD / 8.0);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
+    $asserton;
     next_phase("after the power-up reset");
     watching = 1'b1;
     core_tick(RUN_CYCLES / 2);

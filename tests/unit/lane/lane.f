@@ -3,5 +3,4 @@ rtl/ofe_clk_gate.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
 rtl/ofe_rsqrt.sv
 rtl/ofe_lane.sv
-tb/checks/ofe_lane_rate_check.sv
 tests/unit/lane/tb_lane.sv

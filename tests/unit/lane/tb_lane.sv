@@ -258,6 +258,8 @@ module tb_lane;
   initial begin
     string lane_path;
     string flow_path;
+    // The lane's rate assertion judges state that is open until the reset below
+    $assertoff;
     if (!$value$plusargs("lane_vectors=%s", lane_path))
       $fatal(1, "FAIL no +lane_vectors given");
     if (!$value$plusargs("flow_vectors=%s", flow_path))
@@ -281,6 +283,7 @@ module tb_lane;
     repeat (4) @(negedge clk_core);
     rst_n = 1'b1;
     @(negedge clk_core);
+    $asserton;
 
     // Run both halves at once
     fork

@@ -4,5 +4,4 @@ rtl/ofe_warp_fetch.sv
 rtl/ofe_warp_interp.sv
 rtl/ofe_warp.sv
 tb/cells/ICGx2_ASAP7_75t_L.sv
-tb/checks/ofe_warp_rate_check.sv
 tests/unit/warp/tb_ofe_warp.sv

@@ -312,6 +312,8 @@ module tb;
     int    waited;
     int    case_errors;
 
+    // The unit's rate assertion judges state that is open until the first reset
+    $assertoff;
     cases = 0;
     failed = 0;
     longest = 0;
@@ -327,6 +329,7 @@ module tb;
 
     // Reset in the middle of a pass, then run every case
     reset_dut(4);
+    $asserton;
     fields = $fscanf(listing, "%s %s %d %d %d %d %d %d", directory, name, lambda, zero, read, write, latency, gap);
     if (fields != 8) begin
       $display("ERROR cases.txt has no case");
