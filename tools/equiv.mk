@@ -22,8 +22,11 @@ equiv:
 	  EQUIV_MACRO_LIBS="$(EQUIV_MACRO_LIBS)" EQUIV_IGNORED="$(EQUIV_IGNORED)" EQUIV_HELD="$(EQUIV_HELD)" \
 	  EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh
 
+# Wrappers that read a module as its neighbours read it
+PROOF_FILES ?= $(wildcard tb/proofs/*.sv)
+
 # Proofs that the surviving mutants change no output
 .PHONY: mutant_proofs
 mutant_proofs:
-	SYNTH="$(SYNTH)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BUDGET=$(EQUIV_BUDGET) MUTANTS="$(MUTANTS)" \
+	SYNTH="$(SYNTH)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BUDGET=$(EQUIV_BUDGET) MUTANTS="$(MUTANTS)" PROOF_FILES="$(PROOF_FILES)" \
 	  tools/mutant_proofs.sh

@@ -17,7 +17,8 @@ fail() {
 for name in RTL_FILES LIB_SLOW THREADS SYNTH EQUIV_RUN EQUIV_BUDGET; do
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
-for file in $RTL_FILES $LIB_SLOW; do
+# Wrappers that read a module as its neighbours read it, from make's PROOF_FILES
+for file in $RTL_FILES ${PROOF_FILES:-} $LIB_SLOW; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -45,11 +46,12 @@ check() {
   mkdir -p "$run/rtl" "$run/in"
   say "$name: $module, expected $verdict"
 
-  # Copy the RTL and apply the mutant
-  local files=()
-  for file in $RTL_FILES; do
+  # Copy the RTL and the wrappers, and apply the mutant
+  local files=() sources=()
+  for file in $RTL_FILES ${PROOF_FILES:-}; do
     cp "$file" "$run/rtl/"
     files+=("$run/rtl/$(basename "$file")")
+    sources+=("$file")
   done
   while [ $# -gt 0 ]; do
     local target=$run/rtl/$1
@@ -60,8 +62,8 @@ check() {
     fi
     shift 2
   done
-  for file in "${files[@]}"; do
-    diff "$root/rtl/$(basename "$file")" "$file" | sed -n "s/^\([<>]\)/mutant_proofs:   $(basename "$file") \1/p" || true
+  for file in "${sources[@]}"; do
+    diff "$root/$file" "$run/rtl/$(basename "$file")" | sed -n "s/^\([<>]\)/mutant_proofs:   $(basename "$file") \1/p" || true
   done
 
   # Write the original as the reference
@@ -70,7 +72,7 @@ check() {
     lib_options+=(--lib "$lib")
   done
   $SYNTH ref --top "$module" "${lib_options[@]}" --threads "$THREADS" -o "$run/in/ref.v" \
-    --findings "$run/in/ref.findings" $RTL_FILES > "$run/ref.log" 2>&1 \
+    --findings "$run/in/ref.findings" "${sources[@]}" > "$run/ref.log" 2>&1 \
     || { tail -n 20 "$run/ref.log"; fail "$name: the reference was not written"; }
   [ -s "$run/in/ref.v" ] && [ -f "$run/in/ref.v.boxes" ] || fail "$name: the reference or its boxes file is missing"
   if grep -q '^stop ' "$run/in/ref.findings"; then
@@ -147,6 +149,20 @@ EOF
 # Tile mutant 12: the flush count steps in every cycle but its own slots
 check flush_count equal ofe_tile_seq rst_n:1 "" \
   ofe_tile_seq.sv '139s/if (slot_o && !reading)/if (!(slot_o \&\& !reading))/'
+
+# Tile mutant 91 and top mutant 28: the row buffer gate's reset term stuck at 0. At the ports of
+# ofe_tile_feed the row buffer shows what the reset no longer loads; as the lanes read it, only
+# with front_valid_o, nothing changes.
+check row_gate_reset equal ofe_tile_feed_read rst_n:1 test_en_i \
+  ofe_tile_feed.sv '58s/\.reset_i   (!rst_n),/.reset_i   (1'"'"'b0),/'
+
+# The same mutant differs at the plain ports of ofe_tile_feed
+check row_gate_reset_ports differs ofe_tile_feed rst_n:1 test_en_i \
+  ofe_tile_feed.sv '58s/\.reset_i   (!rst_n),/.reset_i   (1'"'"'b0),/'
+
+# The row buffer gate's enable stuck at 0, which every run kills, differs as the lanes read it
+check row_gate_enable_read differs ofe_tile_feed_read rst_n:1 test_en_i \
+  ofe_tile_feed.sv '57s/\.enable_i  (shift),/.enable_i  (1'"'"'b0),/'
 
 # Tile mutant 109, which the narrow run kills
 check write_macro_swap differs ofe_tile_seq rst_n:1 "" \
