@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 was built and judged by one call from a fresh clone of commit 0575f69,
+Release 1.0 was built and judged by one call from a fresh clone of commit 3bb0c7f,
 with ``build/`` a link to an empty folder:
 
 ::
@@ -11,22 +11,31 @@ with ``build/`` a link to an empty folder:
 The call took both levels from RTL to GDS (``make layout``), ran the sign-off
 command on ``signoff/ofe_tile.toml`` and ``signoff/ofe_top.toml`` with
 ``--record``, ran every project check (``make checks``) and handed off both
-levels (``make handoff`` for the tile and for the top). It exited with 0. The
-clone was left with no change to any committed file: the recorded figures in
-``runs/signoff.csv`` and the rebuilt views in ``views/`` equal the committed
-ones. Commits after 0575f69 change documents and one comment in
-``flow/ofe_top/config.mk``, and no setting, script or source.
+levels (``make handoff`` for the tile and for the top). It exited with 0 after
+78 minutes. The clone was left with no change to any committed file: the
+recorded figures in ``runs/signoff.csv`` and the rebuilt views in ``views/``
+equal the committed ones. Commits after 3bb0c7f change documents only.
 
-An earlier call of the same command, on a fresh clone of commit 845ee99 with
-the same flow, gave the same layouts and the same sign-off figures, and showed
-two faults of the project's own scripts, which commit 3be0914 mended:
+Commit 3bb0c7f differs from the earlier release build, commit 0575f69, by the
+two rate assertions in ``ofe_lane`` and ``ofe_warp``, the benches that hold
+assertions off until their first reset has acted, and scripts and documents
+outside the build. Synthesis reads the RTL without the assertions, so both
+levels' synthesized netlists and final DEF files are byte for byte those of
+the call on 0575f69, and every figure below is the same. The sign-off command
+now simulated the RTL with the assertions in its bench, coverage and mutant
+runs at both levels, and none fired.
+
+The call on 0575f69 and one before it, on a fresh clone of commit 845ee99 with
+the same flow, gave the same layouts and the same sign-off figures. The one on
+845ee99 showed two faults of the project's own scripts, which commit 3be0914
+mended:
 
 * The flat timing check failed the whole block at the slow corner (setup
   -13.6 ps on ``isp_valid``), because flat, the constraints' helper took a
   register inside tile 6 as the reference of the port budgets. The check now
   keeps the reference to the top's own registers, as the top's sign-off does
-  (``scripts/checks/README.rst``). Each of the eleven boundaries passed in both
-  calls.
+  (``scripts/checks/README.rst``). Each of the eleven boundaries passed in every
+  call.
 * ``make signoff`` handed off the tile alone, because the Makefile exports
   ``LEVEL``. It now names both levels.
 
@@ -35,36 +44,36 @@ Sign-off, tile
 
 ::
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
-   PASS  placement    4 of 4 items passed, 16 s
-   PASS  size         2 of 2 items passed, 25 s
-   PASS  design       14 of 14 items passed, 26 s
-   PASS  structure    6 of 6 items passed, 28 s
-   PASS  grid         7 of 7 items passed, 33 s
-   PASS  bench        9 of 9 items passed, 35 s
-   PASS  coverage     3 of 3 items passed, 52 s
-   PASS  crossings    2 of 2 items passed, 72 s
-   PASS  equiv        5 of 5 items passed, 97 s
-   PASS  electrical   13 of 13 items passed, 109 s
-   PASS  parasitics   3 of 3 items passed, 109 s
-   PASS  slack        30 of 30 items passed, 112 s
-   PASS  corners      11 of 11 items passed, 113 s
-   PASS  mutants      2 of 2 items passed, 148 s
-   PASS  lvs          7 of 7 items passed, 151 s
-   PASS  routing      6 of 6 items passed, 184 s
-   PASS  gatesim      12 of 12 items passed, 238 s
-   PASS  power        3 of 3 items passed, 262 s
-   PASS  drc          3 of 3 items passed, 301 s
-   PASS  ir           2 of 2 items passed, 314 s
-   PASS  rtl          6 of 6 items passed, 374 s
-   PASS  exceptions   3 of 3 items passed, 556 s
-   PASS  clocks       10 of 10 items passed, 557 s
-   PASS  constrained  19 of 19 items passed, 557 s
-   PASS  sdc          20 of 20 items passed, 559 s
+   PASS  placement    4 of 4 items passed, 28 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  bench        9 of 9 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   PASS  crossings    2 of 2 items passed, 126 s
+   PASS  equiv        5 of 5 items passed, 156 s
+   PASS  electrical   13 of 13 items passed, 242 s
+   PASS  parasitics   3 of 3 items passed, 246 s
+   PASS  corners      11 of 11 items passed, 248 s
+   PASS  slack        30 of 30 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 264 s
+   PASS  routing      6 of 6 items passed, 413 s
+   PASS  gatesim      12 of 12 items passed, 519 s
+   PASS  mutants      2 of 2 items passed, 564 s
+   PASS  rtl          6 of 6 items passed, 587 s
+   PASS  drc          3 of 3 items passed, 590 s
+   PASS  power        3 of 3 items passed, 607 s
+   PASS  ir           2 of 2 items passed, 652 s
+   PASS  exceptions   3 of 3 items passed, 944 s
+   PASS  clocks       10 of 10 items passed, 944 s
+   PASS  constrained  19 of 19 items passed, 944 s
+   PASS  sdc          20 of 20 items passed, 946 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -78,34 +87,34 @@ Sign-off, top
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  rebuilt      6 of 6 items passed, 11 s
-   PASS  size         2 of 2 items passed, 37 s
-   PASS  structure    7 of 7 items passed, 39 s
+   PASS  rebuilt      6 of 6 items passed, 12 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
    N/A   antenna      the kit has no antenna rules
-   PASS  design       14 of 14 items passed, 104 s
-   PASS  crossings    3 of 3 items passed, 105 s
-   PASS  equiv        6 of 6 items passed, 114 s
-   PASS  bench        13 of 13 items passed, 126 s
-   PASS  coverage     3 of 3 items passed, 130 s
-   PASS  grid         7 of 7 items passed, 235 s
-   PASS  placement    4 of 4 items passed, 260 s
-   PASS  parasitics   3 of 3 items passed, 464 s
-   PASS  electrical   13 of 13 items passed, 464 s
-   PASS  slack        36 of 36 items passed, 469 s
-   PASS  corners      11 of 11 items passed, 470 s
-   PASS  gatesim      18 of 18 items passed, 474 s
-   PASS  rtl          7 of 7 items passed, 564 s
-   PASS  macros       15 of 15 items passed, 606 s
-   PASS  power        4 of 4 items passed, 607 s
-   PASS  exceptions   3 of 3 items passed, 718 s
-   PASS  clocks       16 of 16 items passed, 719 s
-   PASS  constrained  19 of 19 items passed, 719 s
-   PASS  sdc          21 of 21 items passed, 721 s
-   PASS  mutants      2 of 2 items passed, 741 s
-   PASS  routing      6 of 6 items passed, 938 s
-   PASS  ir           2 of 2 items passed, 941 s
-   PASS  lvs          7 of 7 items passed, 1013 s
-   PASS  drc          3 of 3 items passed, 1893 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  crossings    3 of 3 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  bench        13 of 13 items passed, 206 s
+   PASS  coverage     3 of 3 items passed, 293 s
+   PASS  grid         7 of 7 items passed, 431 s
+   PASS  placement    4 of 4 items passed, 586 s
+   PASS  gatesim      18 of 18 items passed, 614 s
+   PASS  electrical   13 of 13 items passed, 649 s
+   PASS  parasitics   3 of 3 items passed, 666 s
+   PASS  macros       15 of 15 items passed, 668 s
+   PASS  corners      11 of 11 items passed, 668 s
+   PASS  slack        36 of 36 items passed, 674 s
+   PASS  rtl          7 of 7 items passed, 782 s
+   PASS  power        4 of 4 items passed, 851 s
+   PASS  mutants      2 of 2 items passed, 1047 s
+   PASS  exceptions   3 of 3 items passed, 1054 s
+   PASS  clocks       16 of 16 items passed, 1055 s
+   PASS  constrained  19 of 19 items passed, 1057 s
+   PASS  sdc          21 of 21 items passed, 1057 s
+   PASS  lvs          7 of 7 items passed, 1366 s
+   PASS  ir           2 of 2 items passed, 1386 s
+   PASS  routing      6 of 6 items passed, 1458 s
+   PASS  drc          3 of 3 items passed, 2554 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -227,6 +236,6 @@ What was not checked or stays open
   through them is an estimate, as is their share of power and drop.
 * The drop analysis takes each tile as one sink at its centre
   (``top_closure.rst``).
-* Five mutants survive without proof, and the rate checks do not run in the
-  sign-off bench (``tb/README.rst``).
+* Three mutants inside the lane survive without proof (``tb/README.rst``).
+  The gate-level runs hold no assertions, so they do not judge the rates.
 * The sign-off command's ``faults`` check had no project fault listed.
