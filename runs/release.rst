@@ -14,7 +14,8 @@ command on ``signoff/ofe_tile.toml`` and ``signoff/ofe_top.toml`` with
 levels (``make handoff`` for the tile and for the top). It exited with 0 after
 78 minutes. The clone was left with no change to any committed file: the
 recorded figures in ``runs/signoff.csv`` and the rebuilt views in ``views/``
-equal the committed ones. Commits after 3bb0c7f change documents only.
+equal the committed ones. Commits after 3bb0c7f change documents and the tile
+row unit test, which the release call does not run.
 
 Commit 3bb0c7f differs from the earlier release build, commit 0575f69, by the
 two rate assertions in ``ofe_lane`` and ``ofe_warp``, the benches that hold

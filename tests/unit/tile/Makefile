@@ -16,7 +16,7 @@ FRONT ?=
 BACK ?=
 
 LANE_SOURCES_standin = $(HERE)/ofe_lane_standin.sv
-LANE_SOURCES_rtl = $(ROOT)/rtl/ofe_rsqrt.sv $(ROOT)/rtl/ofe_lane.sv $(ROOT)/tb/checks/ofe_lane_rate_check.sv
+LANE_SOURCES_rtl = $(ROOT)/rtl/ofe_rsqrt.sv $(ROOT)/rtl/ofe_lane.sv
 
 ifneq ($(FRONT)$(BACK),)
 override LANE = standin

@@ -408,10 +408,13 @@ module tb;
     $display("tile row: case %s, front latency %0d, back latency %0d, write align %0d", case_dir, FRONT, BACK,
              WRITE_ALIGN);
 
-    // Reset
+    // Reset. The lanes' assertions judge state that is open until the reset
+    // has passed along the row.
+    $assertoff;
     idle(5);
     rst_n = 1'b1;
     idle(TILES + 4);
+    $asserton;
     $display("tile row: reset done at cycle %0d", cycle);
 
     // Load macro 0 of every tile over the load chain
