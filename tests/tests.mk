@@ -5,7 +5,7 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
-.PHONY: test model_test unit_test assertion_controls bench tile_bench function early ci ci_flow_tile ci_flow_top
+.PHONY: test model_test unit_test assertion_controls lane_mutants bench tile_bench function early ci ci_flow_tile ci_flow_top
 
 SIGNOFF = signoff
 
@@ -25,11 +25,18 @@ unit_test:
 assertion_controls:
 	tests/assertion_controls.sh
 
+# Prove the three surviving mutants inside the lane equal to the lane by induction, with the proof's controls.
+# A proof runs two solver processes and a control one, so LANE_MUTANT_JOBS entries side by side take up to
+# twice as many cores.
+LANE_MUTANT_JOBS ?= 3
+lane_mutants:
+	python3 tests/lane_mutants.py --jobs $(LANE_MUTANT_JOBS)
+
 # Run every run of the top-level testbench
 bench:
 	tests/run_bench.sh
 
-test: model_test unit_test bench tile_bench
+test: model_test unit_test lane_mutants bench tile_bench
 
 # Check the design description, the locked limits, the testbench, coverage and
 # mutants at both levels
@@ -54,7 +61,7 @@ early:
 ci:
 	mkdir -p build
 	$(MAKE) model_test
-	$(MAKE) -j 2 ci_flow_tile ci_flow_top unit_test
+	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test lane_mutants
 	$(MAKE) function
 	$(MAKE) early
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
