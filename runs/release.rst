@@ -237,6 +237,9 @@ What was not checked or stays open
   through them is an estimate, as is their share of power and drop.
 * The drop analysis takes each tile as one sink at its centre
   (``top_closure.rst``).
-* Three mutants inside the lane survive without proof (``tb/README.rst``).
-  The gate-level runs hold no assertions, so they do not judge the rates.
+* Three mutants inside the lane survived the release's mutant checks without
+  proof. Commit f19bed9, after the release and with no change to the RTL,
+  proves them equal at the lane's ports under the front's rate (``make
+  lane_mutants``, ``tb/README.rst``). The gate-level runs hold no assertions,
+  so they do not judge the rates.
 * The sign-off command's ``faults`` check had no project fault listed.
