@@ -279,7 +279,7 @@ def write_includes(entry, work, common, latches, proof):
 
 
 def write_job(work, files, proof, timeout):
-    """Write the pair as one flattened netlist, with the products shared for a proof, and the proof job."""
+    """Write the pair as one flattened netlist with the products shared, and the job of the proof tool."""
     src = os.path.join(work, "src")
     netlist = os.path.join(work, "pair.il")
     script = (f"read_slang --top ofe_lane_pair {' '.join(files)}; hierarchy -top ofe_lane_pair; proc; flatten; "
