@@ -53,10 +53,12 @@ modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 
-# SRAM power assumed for the static drop, added to what Liberty states
+# SRAM power for the static drop: the specification estimates 4 mW for each 256x256 macro and
+# 1.5 mW for each 256x64 macro. The kit's views already give each instance about 4.0 mW at the
+# workload, at or above those estimates, so nothing is added to them.
 [power]
-macro_mw.fakeram7_256x256 = 4.0
-macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x256 = 0.0
+macro_mw.fakeram_256x64 = 0.0
 
 # array throughput
 [[goal]]
