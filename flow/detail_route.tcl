@@ -1,6 +1,7 @@
 # Detailed route and fill
 
 source flow/load.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(BUILD)/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -17,9 +18,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # repair may take SLVT cells on failing paths alone, and hold repair the delay cells.
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
-repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-  -repair_args $::env(REPAIR_FAILING_ONLY) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(BUILD)/5_2_route.drc.rpt]
+hook_repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(BUILD)/5_2_route.drc.rpt
 
 # Stop on antenna violations that the router left
 set antennas [check_antennas -report_file $::env(BUILD)/5_2_route.antenna.rpt]

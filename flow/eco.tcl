@@ -1,6 +1,7 @@
 # Engineering change on the routed layout
 
 source flow/load.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(BUILD)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -54,9 +55,7 @@ set before [masters]
 # change's own, so that a layout that meets timing is left as it is.
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -all_gains \
-  -repair_args $::env(REPAIR_FAILING_ONLY) -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(BUILD)/5_3_eco.drc.rpt]
+hook_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(BUILD)/5_3_eco.drc.rpt 1
 set_dont_use $::env(HOLD_CELLS)
 
 # Fill again where cells came or went, and join the new cells to the supplies

@@ -66,7 +66,7 @@ proc add_cell {master name x y in_net {out_net ""} {rule clock_trunk}} {
     lappend trunk_nets $out_net
     if {$rule ne ""} {
       assign_ndr -ndr $rule -net ${name}_net
-      set_net_routing -layers M6-M7 [get_nets ${name}_net]
+      hook_net_layers [get_nets ${name}_net] M6-M7
     }
   }
   foreach mterm [$master getMTerms] {
@@ -257,7 +257,7 @@ set centre_net [odb::dbNet_create $block clock_trunk_centre_net]
 $centre_net setSigType CLOCK
 lappend trunk_nets $centre_net
 assign_ndr -ndr clock_trunk -net clock_trunk_centre_net
-set_net_routing -layers M6-M7 [get_nets clock_trunk_centre_net]
+hook_net_layers [get_nets clock_trunk_centre_net] M6-M7
 build_branch clock_trunk $centre_net $row_centre $tiles
 set below [inverters_between [dict get $leaf_nets [lindex $tiles 0]] $centre_net]
 set root_x [expr {$core_pin_x + 3.0}]

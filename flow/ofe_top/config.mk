@@ -109,7 +109,7 @@ PLACE_LEVEL_VARS = SCAN_CLOCKS
 # spreads a register's early and late arrival less. Each macro pair leads its tile's registers by
 # 60 to 100 ps at the slow corner, so that the macros' 50 ps input hold needs no delay cells.
 CTS_SCRIPT = flow/ofe_top/cts.tcl
-CTS_HOOKS = flow/ofe_top/clock_trunk.tcl flow/ofe_top/scan_order.tcl
+CTS_HOOKS = flow/ofe_top/clock_trunk.tcl flow/ofe_top/scan_order.tcl $(PNR_HOOKS)
 export CLOCK_REPEATER = BUFx16f_ASAP7_75t_SL
 export CLOCK_REPEATER_SPACING = 130
 export CLOCK_MACRO_BUFFER = BUFx4_ASAP7_75t_L

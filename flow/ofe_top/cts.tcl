@@ -1,6 +1,7 @@
 # Top clock tree
 
 source flow/load.tcl
+source $::env(PNR_HOOKS)
 read_db $::env(BUILD)/3_place.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(RC_TCL)
