@@ -56,11 +56,11 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
+.PHONY: eco_sources eco_start synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
   check_floorplan clean_level tcl
 
-# Synthesis
-synth:
+# Synthesis; a level may first have to write its sources (SYNTH_DEPS)
+synth: $(SYNTH_DEPS)
 	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC),$(SYNTH_VARS),$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/1_synth.log)
 
 # Floorplan, power grid and scan flop swap
@@ -89,12 +89,31 @@ grt: cts
 	$(call stage,$(BUILD)/5_1_grt.odb,flow/load.tcl flow/global_route.tcl $(SDC_FUNC) $(RC_TCL) $(BUILD)/4_cts.odb,$(GRT_VARS),$(PNR_RUN) $(BUILD)/5_1_grt.log flow/global_route.tcl)
 
 route: grt
-	$(call stage,$(BUILD)/5_2_route.odb,flow/load.tcl flow/detail_route.tcl $(SDC_FUNC) $(BUILD)/5_1_grt.odb,$(ROUTE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_2_route.log flow/detail_route.tcl)
+	$(call stage,$(BUILD)/5_2_route.odb,flow/load.tcl flow/detail_route.tcl $(PNR_HOOKS) $(SDC_FUNC) $(BUILD)/5_1_grt.odb,$(ROUTE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_2_route.log flow/detail_route.tcl)
 
 # Engineering change on the routed layout: the last setup, hold, slew and load misses, with a list
 # of what it changed in 5_3_eco.rpt
+ifndef ECO_START
 eco: route
-	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl flow/eco.tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log flow/eco.tcl)
+	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl flow/eco.tcl $(PNR_HOOKS) $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log flow/eco.tcl)
+else
+# A level that sets ECO_START is a functional change of a released layout: the change stage takes
+# that layout and the level's new netlist, and writes 5_3_eco.odb, from which the final stage goes on.
+CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+eco: synth eco_start
+	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl $(CHANGE_SCRIPT) $(CHANGE_HOOKS) $(PNR_HOOKS) $(SDC_FUNC) $(RC_TCL) $(BUILD)/1_synth.v $(ECO_START),$(CHANGE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log $(CHANGE_SCRIPT))
+
+# The released layout, built by its own level's make; with ECO_START_LEVEL empty, ECO_START is
+# taken as it is
+eco_start:
+	$(if $(ECO_START_LEVEL),$(LEVEL_MAKE) final LEVEL=$(ECO_START_LEVEL),@echo "eco_start: $(ECO_START) is taken as built")
+endif
+
+# The engineering change's sources: the released RTL and testbench with the patches of eco/
+ECO_PATCHES = eco/series $(addprefix eco/,$(shell sed -e '/^\#/d' -e '/^$$/d' eco/series 2>/dev/null))
+eco_sources:
+	@mkdir -p build/eco
+	$(call stage,build/eco/src/MANIFEST,scripts/eco_sources.sh $(ECO_PATCHES) design.json $(sort $(wildcard rtl/*) $(shell find tb -type f 2>/dev/null)),,scripts/eco_sources.sh build/eco/src > build/eco/sources.log 2>&1 || { cat build/eco/sources.log; false; })
 
 # Extraction, final timing, the final database and DEF, then the GDS
 final: eco

@@ -90,9 +90,14 @@ addr    name              type  reset        fields
 0x01C   ``TAU_THETA``     RW    6827         [15:0]
 0x020   ``THETA``         RW    19661        [15:0]
 0x024   ``LAMBDA_THETA``  RW    1475         [15:0]
+0x028   ``JOB_CYCLES``    RO    0            [31:0] ``clk_core`` cycles of the last job
+                                             that ended with DONE (release 1.1)
 ======  ================  ====  ===========  ==========================================
 
 ``irq`` is ``|(EVENTS & IRQ_ENABLE)``, from a register.
+
+Release 1.0 has no ``JOB_CYCLES``: there, 0x028 is not listed, and an access
+to it returns SLVERR.
 
 Tile ports
 ----------
@@ -155,8 +160,9 @@ asserted on leaving test mode.
 Every ready and valid output is gated by the same synchronised reset register
 that resets the logic behind it, so no transfer completes on the edge where that
 logic resets. The exceptions are the NPU output register, ``npu_valid``,
-``npu_last`` and the intake's open-packet bit, which reset only while both
-synchronised resets are asserted.
+``npu_last``, the intake's open-packet bit, the core's event holds and the
+core's job cycle count, which reset only while both synchronised resets are
+asserted.
 
 Core reset alone (``rst_core_n``)
    The engine is cleared and ``isp_ready`` is held low. A job that was running
@@ -166,7 +172,10 @@ Core reset alone (``rst_core_n``)
    beats up to and including the next ``isp_last`` once the reset ends and sets
    ISP_DROP. If no packet was open, the next packet is taken normally. The
    registers keep their values, STATUS.CORE_RESET reads 1, and a START written
-   meanwhile is refused with START_REFUSED.
+   meanwhile is refused with START_REFUSED. ``JOB_CYCLES`` keeps its value: a
+   job that the reset ends with ABORTED does not change it. A job whose DONE
+   the core raised before its logic reset still sets DONE and ``JOB_CYCLES``,
+   since the core's events and its count are held through a core reset alone.
 
 Configuration reset alone (``rst_cfg_n``)
    ``rst_cfg_n`` is the AXI4-Lite interface reset and must be asserted together
@@ -175,7 +184,12 @@ Configuration reset alone (``rst_cfg_n``)
    finishes with its latched parameters. BUSY follows the core's own busy level,
    which is sampled again after the reset, and a START is refused until that
    level has been sampled. An event that the core raises while the
-   configuration reset is asserted is lost.
+   configuration reset is asserted is lost. ``JOB_CYCLES`` returns to 0. A job
+   that runs through the reset and ends with DONE after it sets ``JOB_CYCLES``
+   to its whole count, from the START that the core took before the reset. A
+   DONE that the register block would take on an edge on which its synchronised
+   reset is asserted is lost, and ``JOB_CYCLES`` then stays 0. It is never
+   written with part of a count.
 
 START and BUSY
 --------------
@@ -226,7 +240,8 @@ Register access
 
 A write changes each byte of the register whose ``axi_wstrb`` bit is set and
 keeps the others. START and the write-one-to-clear of EVENTS act only when byte
-0 is written. A write to ``ID`` or ``STATUS`` returns OKAY and changes nothing.
+0 is written. A write to ``ID``, ``STATUS`` or ``JOB_CYCLES`` returns OKAY and changes
+nothing.
 A CONTROL write that carries START also writes INIT_FLOW, whether the START is
 taken or refused.
 
@@ -235,6 +250,41 @@ of its address and data, and ``axi_bvalid`` rises on that edge. A read is
 performed on the edge after the one that takes its address, and ``axi_rvalid``
 rises with it. The ready outputs rise on the second ``clk_cfg`` edge after
 ``rst_cfg_n`` is released, so an access can be taken on the edge after that.
+
+Job cycles
+----------
+
+``JOB_CYCLES`` counts the ``clk_core`` cycles of the last job that ended with
+DONE, from the ``clk_core`` edge on which the core takes its START to the edge
+on which the core raises DONE. At the ports, the core takes a START two
+``clk_core`` cycles after the ``clk_cfg`` edge that performs the START write
+(the edge on which ``axi_bvalid`` rises for it). This holds for every START
+that is taken, also one written on the first edge after BUSY falls, because a
+START is taken only while the core is idle. The core raises DONE one cycle after
+the ``clk_core`` edge on which the NPU takes the last flow beat. With ``W`` and
+``L`` the numbers of those two edges, counted in ``clk_core`` cycles,
+``JOB_CYCLES = L - W - 1``. The count includes every cycle that the job waits
+for ISP beats or for ``npu_ready``. It saturates at 2^32 - 1, about 2.98 s at
+1.44 GHz, and then stays there until the job ends, so a count of exactly
+2^32 - 1 reads the same as a saturated one.
+
+The register block takes the core's DONE on the first ``clk_cfg`` edge that is
+at least three ``clk_core`` cycles after ``L`` (``L + 3`` or ``L + 4``). That edge
+sets EVENTS.DONE, whether or not the flag was still set from an earlier job,
+and BUSY falls on it. ``JOB_CYCLES`` is written on that edge and on no other,
+so it changes exactly when a job's DONE is taken. A read performed on that edge
+returns the value before it, as a read performed with a write to the same
+register does. A read performed on any later edge returns the new count. A read
+while a job runs therefore returns the count of the last job that ended with
+DONE, or 0 if no job has ended with DONE since the last configuration reset. A
+refused START changes nothing.
+
+Both resets together, as at power-up and on leaving test mode, return
+``JOB_CYCLES`` to 0 and clear the core's count, whatever a scan shift left in
+them.
+
+The values for the workload of *Crowfoot-OFE specification* are given there, in
+the section Job sequence.
 
 Stream rates
 ------------

@@ -217,6 +217,27 @@ The job then raises DONE. The throughput targets are at most 600 cycles an
 iteration and 6,400 cycles a warp pass, measured by the testbench as described
 in *Crowfoot-OFE interface*.
 
+From release 1.1 the register ``JOB_CYCLES`` gives the ``clk_core`` cycles of
+the last job that ended with DONE, from the edge on which the core takes START
+to the edge on which it raises DONE (*Crowfoot-OFE interface*, section Job
+cycles). A job's count is the load, which follows the ISP's rate, the warp
+passes and iterations, and the output, which follows the NPU's. In the
+testbench's workload run the ISP offers every packet before the job expects
+it and sends its beats on consecutive cycles, ``npu_ready`` is held high, and
+the three jobs read:
+
+=========================  =========  ==============
+job (WARPS, ITERATIONS)    INIT_FLOW  ``JOB_CYCLES``
+=========================  =========  ==============
+(2, 5)                     0          21,939
+(1, 5)                     0          13,088
+(1, 0)                     0          10,464
+=========================  =========  ==============
+
+These are the counts of a simulation of the patched RTL in that run, before any
+test of the register was written; the testbench compares each job's register
+with its own count at the ports.
+
 Size
 ----
 

@@ -1,0 +1,23 @@
+# ofe_top after the engineering change of release 1.1 (the JOB_CYCLES register)
+#
+# The level is the released ofe_top: the same floorplan, constraints, macros and scan segments.
+# Its RTL is the released RTL with the patches of eco/ applied, in a copy under build/eco/src. Its
+# layout is not built from scratch: the change stage takes the released top's final layout and
+# changes only what the patched RTL needs (flow/ofe_top_eco/change.tcl).
+
+ECO_SRC = build/eco/src
+RTL_FILES = $(ECO_SRC)/rtl/ofe_lane_pkg.sv $(ECO_SRC)/rtl/ofe_tile_pkg.sv $(ECO_SRC)/rtl/ofe_clk_gate.sv \
+  $(ECO_SRC)/rtl/ofe_sync.sv $(ECO_SRC)/rtl/ofe_reset_sync.sv $(ECO_SRC)/rtl/ofe_reset_ctrl.sv \
+  $(ECO_SRC)/rtl/ofe_event_hold.sv $(ECO_SRC)/rtl/ofe_axil_regs.sv $(ECO_SRC)/rtl/ofe_seq.sv \
+  $(ECO_SRC)/rtl/ofe_isp_rx.sv $(ECO_SRC)/rtl/ofe_sram_256x64.sv $(ECO_SRC)/rtl/ofe_sram_256x256.sv \
+  $(ECO_SRC)/rtl/ofe_frame_buf.sv $(ECO_SRC)/rtl/ofe_warp_delay.sv $(ECO_SRC)/rtl/ofe_warp_fetch.sv \
+  $(ECO_SRC)/rtl/ofe_warp_interp.sv $(ECO_SRC)/rtl/ofe_warp.sv $(ECO_SRC)/rtl/ofe_npu_tx.sv \
+  $(ECO_SRC)/rtl/ofe_job_timer.sv $(ECO_SRC)/rtl/ofe_tile.sv $(ECO_SRC)/rtl/ofe_top.sv
+include flow/ofe_top/config.mk
+
+# Synthesis reads the patched copy, which make writes first
+SYNTH_DEPS = eco_sources
+
+# The change starts from the released top's final layout, which make builds first
+export ECO_START = build/ofe_top/6_final.odb
+ECO_START_LEVEL = ofe_top
