@@ -56,7 +56,7 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: eco_sources eco_start synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
+.PHONY: eco_sources eco_start eco_edits synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
   check_floorplan clean_level tcl
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
@@ -99,9 +99,15 @@ eco: route
 else
 # A level that sets ECO_START is a functional change of a released layout: the change stage takes
 # that layout and the level's new netlist, and writes 5_3_eco.odb, from which the final stage goes on.
+# The edit list comes first: the new and changed registers and the cones that feed them, from the
+# new netlist, with every input of a cone mapped onto the released layout's netlist.
 CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-eco: synth eco_start
-	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl $(CHANGE_SCRIPT) $(CHANGE_HOOKS) $(PNR_HOOKS) $(SDC_FUNC) $(RC_TCL) $(BUILD)/1_synth.v $(ECO_START),$(CHANGE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log $(CHANGE_SCRIPT))
+CHANGE_EDITS = $(BUILD)/5_0_change.json
+eco_edits: synth eco_start
+	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })
+
+eco: eco_edits
+	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl $(CHANGE_SCRIPT) $(CHANGE_HOOKS) $(PNR_HOOKS) $(SDC_FUNC) $(RC_TCL) $(CHANGE_EDITS) $(ECO_START),$(CHANGE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log $(CHANGE_SCRIPT))
 
 # The released layout, built by its own level's make; with ECO_START_LEVEL empty, ECO_START is
 # taken as it is

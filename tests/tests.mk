@@ -71,15 +71,20 @@ ci:
 tile_bench:
 	tests/run_tile_bench.sh
 
-# Project checks of what sign-off does not measure
+# Project checks of what sign-off does not measure. CHECK_TOP and CHECK_RTL pick the top's build
+# and RTL: the released top by default, the changed top of release 1.1 with make checks_eco.
+CHECK_TOP ?= build/ofe_top
+CHECK_RTL ?= rtl
+CHECK_NAME ?= $(notdir $(CHECK_TOP))
 CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
-FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=build/ofe_top/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=build/ofe_top/6_final.spef \
+FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=$(CHECK_TOP)/6_final.spef \
+  FLAT_REPORT=build/checks/flat_timing_$(CHECK_NAME)_$$corner.rpt \
   TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
 
-.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks
+.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks checks_eco
 
 xcheck:
-	$(CHECK_SIM) scripts/checks/xcheck.sh
+	$(CHECK_SIM) scripts/checks/xcheck.sh --rtl-dir $(CHECK_RTL) --out build/checks/xcheck/$(CHECK_NAME)_rtl
 
 xcheck_netlist:
 	$(CHECK_SIM) scripts/checks/xcheck.sh --netlist build/ofe_top/1_synth.v --netlist build/ofe_tile/6_final.v
@@ -91,10 +96,17 @@ clock_tree_tile:
 	status=0; for corner in slow fast; do LEVEL=ofe_tile TILE_NETLIST=build/ofe_tile/6_final.v TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_tile.func.sdc CORNER=$$corner $(TIMER) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
 
 scan_shift:
-	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist build/ofe_top/6_final.v --netlist build/ofe_tile/6_final.v
+	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist $(CHECK_TOP)/6_final.v --netlist build/ofe_tile/6_final.v
 
 channel:
-	python3 scripts/checks/channel.py build/ofe_top/6_final.def --tile-lef views/ofe_tile.lef --tech-lef $(TECH_LEF)
+	python3 scripts/checks/channel.py $(CHECK_TOP)/6_final.def --tile-lef views/ofe_tile.lef --tech-lef $(TECH_LEF) \
+	  --report build/checks/channel_$(CHECK_NAME).rpt
+
+# Run every project check on the changed top of release 1.1, with the patched RTL; the tile's
+# clock tree is the released tile's, checked by make checks
+checks_eco:
+	status=0; for check in xcheck clock_tree flat_timing scan_shift channel; do \
+	  $(MAKE) $$check CHECK_TOP=build/ofe_top_eco CHECK_RTL=build/eco/src/rtl || status=1; done; exit $$status
 
 # Run every project check; each runs even if an earlier one fails
 checks:

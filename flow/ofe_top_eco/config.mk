@@ -21,3 +21,10 @@ SYNTH_DEPS = eco_sources
 # The change starts from the released top's final layout, which make builds first
 export ECO_START = build/ofe_top/6_final.odb
 ECO_START_LEVEL = ofe_top
+ECO_START_SYNTH = build/ofe_top/1_synth.v
+ECO_START_NETLIST = build/ofe_top/6_final.v
+
+# Change stage: the edit list from the netlists, then the edits on the layout
+CHANGE_EDITS_SCRIPT = scripts/eco/edits.py
+export CHANGE_SCRIPT = flow/ofe_top_eco/change.tcl
+CHANGE_HOOKS =
