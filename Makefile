@@ -142,6 +142,8 @@ VIEW_MACRO_LIBS.fast = $(MACRO_LIBS_FAST)
 VIEW_MACRO_LIBS.typical = $(MACRO_LIBS_TYPICAL)
 VIEWS = $(addprefix $(VIEW_DIR)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_typical.lib)
 PIN_ORDER = $(BUILD)/$(DESIGN).pins.csv
+# Committed copies of the views; a changed level keeps its own beside the released level's
+VIEW_COPY ?= views
 
 # $(1) mode, $(2) corner
 mode_view = $(call stage,$(VIEW_DIR)/$(DESIGN)_$(1)_$(2).lib,flow/timing_view.tcl $(VIEW_SDC.$(1)) \
@@ -165,9 +167,9 @@ views: final
 	$(call mode_view,func,typical)
 	$(call mode_view,shift,typical)
 	$(call merged_view,typical)
-	@mkdir -p views
+	@mkdir -p $(VIEW_COPY)
 	@for view in $(VIEWS) $(wildcard $(PIN_ORDER)); do \
-	  cmp -s $$view views/$${view##*/} || { cp $$view views/$${view##*/}; echo "Updated views/$${view##*/}"; }; \
+	  cmp -s $$view $(VIEW_COPY)/$${view##*/} || { cp $$view $(VIEW_COPY)/$${view##*/}; echo "Updated $(VIEW_COPY)/$${view##*/}"; }; \
 	done
 
 # Everything that the next level takes from this one, gathered in one folder. The netlists and

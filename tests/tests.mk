@@ -119,16 +119,41 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Every level through the sign-off command, then the project checks and the handoff of both levels.
+# Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
+# its checksums, the change applied to the released top, the three configurations signed off side
+# by side (SIGNOFF_JOBS at a time), the project checks on the released and on the changed top, the
+# handoff of the tile and of the changed top, and the run's record in build/release-1.1.rst.
 # A release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 3
+SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
+SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES))
+.PHONY: layout_eco release_check $(SIGNOFF_LEVELS)
+
+layout_eco:
+	$(LEVEL_MAKE) final LEVEL=ofe_top_eco
+
+release_check:
+	@mkdir -p build
+	scripts/release_check.sh 2>&1 | tee build/release_check.log
+
+$(SIGNOFF_LEVELS): signoff_%:
+	@mkdir -p build
+	status=0; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1 || status=1; \
+	tail -n 45 build/signoff_$*.log; exit $$status
+
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/ofe_tile.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/ofe_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) release_check || status=1; \
+	$(MAKE) layout_eco || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_LEVELS) || status=1; \
+	$(MAKE) checks 2>&1 | tee build/checks.log || status=1; \
+	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
-	$(LEVEL_MAKE) handoff LEVEL=ofe_top || status=1; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
+	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
+	  --change-report build/ofe_top_eco/5_3_eco.rpt --checks "release 1.0 top=build/checks.log" \
+	  "changed top=build/checks_eco.log" --rebuild-log build/release_check.log --out build/release-1.1.rst || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the

@@ -28,3 +28,6 @@ ECO_START_NETLIST = build/ofe_top/6_final.v
 CHANGE_EDITS_SCRIPT = scripts/eco/edits.py
 export CHANGE_SCRIPT = flow/ofe_top_eco/change.tcl
 CHANGE_HOOKS =
+
+# Committed views of the changed top, beside those of release 1.0
+VIEW_COPY = views/ofe_top_eco
