@@ -133,28 +133,37 @@ SoC's bumps: each rail has a bump every 50 um in both directions, the two rails
 offset by 25 um, each on a 16 um pad, and the block is fed on its own M9 straps
 where they pass under one of the rail's pads. The SoC must provide bumps at
 least that dense over the block, or its own analysis must show the same
-drop at the block's M9. With them the drop is:
+drop at the block's M9. With them the drop of release 1.0's top is:
 
 =========  ================  =================  ===========================================
 rail       top (limit 2.5%)  tile (limit 0.5%)  worst point of the top
 =========  ================  =================  ===========================================
-VDD        2.15%, 15.0 mV    0.35%, 2.5 mV      ``g_tile[3]``'s pin at (421.49, 58.46) um
-VSS        2.05%, 14.3 mV    0.41%, 2.8 mV      ``g_tile[9]``'s pin at (939.70, 58.45) um
+VDD        2.13%, 14.9 mV    0.35%, 2.5 mV      ``g_tile[3]``'s pin at (421.49, 58.46) um
+VSS        2.04%, 14.3 mV    0.41%, 2.8 mV      ``g_tile[9]``'s pin at (939.70, 58.45) um
 =========  ================  =================  ===========================================
 
-Together the two levels use 2.50% (VDD) and 2.45% (VSS) of the 3% on each
+Together the two levels use 2.48% (VDD) and 2.45% (VSS) of the 3% on each
 rail.
 
-The figures are sign-off's (R) at the workload's power. The top's include the
-SRAMs at an assumed 4 mW for each 256 x 256 macro and 1.5 mW for each
-256 x 64 macro, added to the power that the kit's Liberty gives, and they draw
-each tile's whole current at one node, the tile's centre, which is where the
-top's figure is worst; the top's own cells read at most 0.91%.
+The tile's figures are its sign-off's. The top's come from the sign-off
+command's power and drop checks run on the rebuilt release 1.0 top with each
+SRAM at its own Liberty view's power (``make power_standin STANDIN_NAME=ofe_top``
+on commit 9492aef, whose layout equals release 1.0's). Sign-off itself stops
+those two checks on the specification's setting of no added SRAM power, so the
+run adds 0.001 mW to each of the 36 SRAM instances, 0.036 mW in all
+(``signoff/pending``). The analysis draws each tile's whole current at one
+node, the tile's centre, which is where the top's figure is worst; the top's
+own cells read at most 0.91%.
 
 Power at the workload (the top-level testbench's workload run, simulated on the
-final netlists with their parasitics at the typical corner): 612.4 mW in all,
-of which 28.26 mW in each tile by the tile's own run (R). The SRAMs' share
-rests on the assumed figures above, so the total is an estimate.
+final netlists with their parasitics at the typical corner), from the same run:
+498.5 mW in all, of which 28.26 mW in each tile by the tile's own run and about
+4.1 mW in each SRAM by the kit's typical view. The SRAMs' share rests on that
+view, so the total is an estimate. Release 1.0's record gave 612.4 mW and a
+drop of 2.15% (VDD) and 2.05% (VSS), because its limits added the
+specification's estimates of 4 mW for each 256 x 256 macro and 1.5 mW for each
+256 x 64 macro on top of the views' own power, 114 mW in all, and so counted
+the SRAMs twice.
 
 Pins
 ----
@@ -179,7 +188,7 @@ SRAM caveats
 * The kit has no GDS for these macros. The top's GDS holds them as empty cells
   with their LEF pins, so the block's DRC and LVS do not see inside them. The
   SoC must merge the SRAMs' layout from the memory supplier.
-* Their power is assumed as above.
+* Their power is the kit's typical view's, as above.
 
 Hand-off views
 --------------

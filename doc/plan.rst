@@ -21,6 +21,7 @@ top    ``ofe_isp_rx``      ISP stream intake
 top    ``ofe_frame_buf``   12 frame macros with bank decode
 top    ``ofe_warp``        warp unit, one pixel a cycle
 top    ``ofe_npu_tx``      flow output stream
+top    ``ofe_job_timer``   job cycle count, on ``clk_core`` (release 1.1)
 tile   ``ofe_tile_seq``    command feedthrough, addresses, macro select
 tile   ``ofe_tile_chain``  load and unload chain stages
 tile   ``ofe_lane``        dual step, thresholding and flow step, two a tile

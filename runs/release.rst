@@ -125,7 +125,19 @@ Sign-off, top
 The top's worst setup is +13.2 ps at the slow corner (``isp_valid`` into the
 intake's ready register) and its worst hold +8.5 ps at the fast corner
 (``axi_araddr[7]``), in both modes. The static drop is 2.15% (VDD) and 2.05%
-(VSS) against 2.5%, and the tile's own 0.35% and 0.41% against 0.5%. DRC ran
+(VSS) against 2.5%, and the tile's own 0.35% and 0.41% against 0.5%.
+
+Correction of the power and drop figures: the limits of this run added the
+specification's SRAM estimates (4 mW for each 256 x 256 macro, 1.5 mW for each
+256 x 64 macro, 114 mW in all) to the power that the kit's views already give
+each SRAM (about 4.1 mW at the workload), so the SRAMs were counted twice. The
+corrected locked limits add nothing, which sign-off 1.6d refuses to run
+(``signoff/pending``). The same power and drop checks on the rebuilt release
+1.0 top with 0.001 mW added to each SRAM instance (``make power_standin
+STANDIN_NAME=ofe_top``, layout of commit 9492aef, equal to this release's) give
+498.5 mW at the workload and a drop of 2.13% (VDD, 14.9 mV) and 2.04% (VSS,
+14.3 mV). The drop barely moves because its worst points are the tiles'
+centre nodes, which carry the tiles' own current. DRC ran
 on 492 of the die's 2,457 windows; the SRAMs are black boxes with no layout.
 
 Project checks

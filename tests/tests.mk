@@ -119,6 +119,20 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
+# Stand-in for the sign-off power and drop checks of a top configuration, which stop on the locked
+# macro_mw of 0 (signoff/pending): the same two checks on a copy of the configuration under
+# build/standin whose limits add 0.001 mW to each SRAM instance instead, which only adds current.
+STANDIN_NAME ?= ofe_top
+power_standin:
+	@mkdir -p build/standin/$(STANDIN_NAME)
+	sed -e 's/^\(macro_mw\.[A-Za-z0-9_]*\) = 0\.0$$/\1 = 0.001/' signoff/ofe_top.limits.toml > build/standin/$(STANDIN_NAME)/ofe_top.limits.toml
+	grep -c '= 0.001$$' build/standin/$(STANDIN_NAME)/ofe_top.limits.toml | grep -qx 2
+	sed -e 's#"signoff/ofe_top.limits.toml"#"build/standin/$(STANDIN_NAME)/ofe_top.limits.toml"#' signoff/$(STANDIN_NAME).toml \
+	  > build/standin/$(STANDIN_NAME)/$(STANDIN_NAME).toml
+	$(SIGNOFF) run build/standin/$(STANDIN_NAME)/$(STANDIN_NAME).toml --only power,ir -v --out build/signoff/standin_$(STANDIN_NAME) \
+	  2>&1 | tee build/standin/$(STANDIN_NAME).log
+	grep -q '^PASS  power' build/standin/$(STANDIN_NAME).log && grep -q '^PASS  ir' build/standin/$(STANDIN_NAME).log
+
 # Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
 # its checksums, the change applied to the released top, the three configurations signed off side
 # by side (SIGNOFF_JOBS at a time), the project checks on the released and on the changed top, the
@@ -128,7 +142,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
 SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES))
-.PHONY: layout_eco release_check $(SIGNOFF_LEVELS)
+.PHONY: layout_eco release_check power_standin $(SIGNOFF_LEVELS)
 
 layout_eco:
 	$(LEVEL_MAKE) final LEVEL=ofe_top_eco
