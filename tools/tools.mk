@@ -11,8 +11,10 @@ PNR = laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log
 PNR_RUN_ROUTE = $(PNR) -exit -no_init -no_splash -threads $(ROUTE_THREADS) -log
 
-# Procs that stand for the router's own commands in the layout's scripts
+# Procs that stand for the router's own commands in the layout's scripts, and in the change stage
+# of a functional change on a released layout
 export PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_CHANGE_HOOKS = tools/pnr_change_hooks.tcl
 
 # Setup repair option that changes only the cells of failing paths
 export REPAIR_FAILING_ONLY = -few_cells
