@@ -104,7 +104,7 @@ else
 CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 CHANGE_EDITS = $(BUILD)/5_0_change.json
 eco_edits: synth eco_start
-	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })
+	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW MACRO_LIBS_SLOW,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --macro-liberty "$(MACRO_LIBS_SLOW)" --jobs $(THREADS) --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })
 
 eco: eco_edits
 	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl $(CHANGE_SCRIPT) $(CHANGE_HOOKS) $(PNR_HOOKS) $(SDC_FUNC) $(RC_TCL) $(CHANGE_EDITS) $(ECO_START),$(CHANGE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log $(CHANGE_SCRIPT))

@@ -27,7 +27,10 @@ ECO_START_NETLIST = build/ofe_top/6_final.v
 # Change stage: the edit list from the netlists, then the edits on the layout
 CHANGE_EDITS_SCRIPT = scripts/eco/edits.py
 export CHANGE_SCRIPT = flow/ofe_top_eco/change.tcl
-CHANGE_HOOKS =
+CHANGE_HOOKS = $(PNR_CHANGE_HOOKS)
+
+# The change stage reads the edit list that the Makefile names
+export CHANGE_EDITS
 
 # Committed views of the changed top, beside those of release 1.0
 VIEW_COPY = views/ofe_top_eco
