@@ -74,6 +74,64 @@ def value(figures, key, unit):
     return f"{number:,.0f}"
 
 
+def added_by_master(text):
+    """Masters and counts of the change report's list of added cells."""
+    found = {}
+    inside = False
+    for line in text.splitlines():
+        if line.startswith("added:"):
+            inside = True
+            continue
+        if inside:
+            match = re.match(r"^\s+(\d+) (\S+)$", line)
+            if not match:
+                break
+            found[match.group(2)] = int(match.group(1))
+    if not found:
+        fail("the change report lists no added cells")
+    return found
+
+
+def kind_of(master):
+    function = master.split("_ASAP7")[0]
+    if function.startswith("SDF"):
+        return "scan flops"
+    if function.startswith(("DFF", "DHL", "DLL")):
+        return "flops"
+    if function.startswith("HB"):
+        return "hold delay cells"
+    if function.startswith("BUF"):
+        return "buffers"
+    if function.startswith("INV"):
+        return "inverters"
+    if function.startswith("TIE"):
+        return "tie cells"
+    return "logic gates"
+
+
+def cell_count(path):
+    """Instances of a netlist other than fill, tap and decap cells."""
+    count = 0
+    for line in read(path).splitlines():
+        match = re.match(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][^\s(]*)\s*\(", line)
+        if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+            if not re.match(r"(FILLER|TAPCELL|DECAP)", match.group(1)):
+                count += 1
+    if not count:
+        fail(f"{path} has no instances")
+    return count
+
+
+def goal_bound(config, figure):
+    import tomllib
+    with open(config, "rb") as handle:
+        document = tomllib.load(handle)
+    for goal in document.get("goal", []):
+        if goal.get("figure") == figure and "max" in goal:
+            return goal["max"]
+    fail(f"{config} has no goal with a maximum on {figure}")
+
+
 def block(lines):
     return ["::", ""] + [f"   {line}" for line in lines] + [""]
 
@@ -87,6 +145,10 @@ def main():
     parser.add_argument("--change-report", required=True, help="the change stage's report")
     parser.add_argument("--checks", nargs="+", required=True, help="LABEL=LOG of each project check run")
     parser.add_argument("--rebuild-log", required=True, help="log of the release 1.0 rebuild check")
+    parser.add_argument("--edit-list", required=True, help="the change's edit list")
+    parser.add_argument("--before-synth", required=True, help="synthesized netlist of the released top")
+    parser.add_argument("--before-netlist", required=True, help="final netlist of the released top")
+    parser.add_argument("--after-config", required=True, help="sign-off configuration of the changed top")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -128,9 +190,36 @@ def main():
         lines.append(f"  {key} = {after['figures'].get(key, 'not reported')}")
     out += block(lines)
 
-    # Cells that the change added, by kind, and its own figures
+    # Cells that the change added, by kind, and the bound on their number
+    change_text = read(arguments.change_report)
+    added = added_by_master(change_text)
+    kinds = {}
+    for master, count in added.items():
+        kinds[kind_of(master)] = kinds.get(kind_of(master), 0) + count
+    out += ["Cells added by kind", "-------------------", ""]
+    out += block([f"{kind:28} {count:>5}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])]
+                 + [f"{'total':28} {sum(added.values()):>5}"])
+    edits = json.loads(read(arguments.edit_list))
+    need = edits["summary"]["cells_added_bound"]["total"]
+    old_synth, old_final = cell_count(arguments.before_synth), cell_count(arguments.before_netlist)
+    ratio = old_final / old_synth
+    bound = int(need * ratio + 0.999999)
+    goal = goal_bound(arguments.after_config, "cells_added")
+    out += ["Bound on the cells added", "------------------------", ""]
+    out += block([f"the patched synthesis: {need} cells that the change needs "
+                  f"({edits['summary']['cells_added_bound']['new_registers']} new registers, "
+                  f"{edits['summary']['cells_added_bound']['cone_cells']} cone cells, "
+                  f"{edits['summary']['cells_added_bound']['tie_cells']} tie cells; {arguments.edit_list})",
+                  f"the released top: {old_final:,} cells in its layout for {old_synth:,} synthesized "
+                  f"({arguments.before_netlist}, {arguments.before_synth}), {ratio:.3f} a cell",
+                  f"bound: {need} x {ratio:.3f} = {bound}; the configuration's goal: cells_added at most {goal}",
+                  f"cells added: {after['figures'].get('cells_added', 'not reported')}"])
+    if goal != bound:
+        fail(f"the goal on cells_added in {arguments.after_config} is {goal}, the derivation gives {bound}")
+
+    # The change stage's own report
     out += ["Change stage", "------------", ""]
-    out += block(read(arguments.change_report).rstrip().splitlines())
+    out += block(change_text.rstrip().splitlines())
 
     # Slack and drop before and after
     out += ["Before and after the change", "---------------------------", ""]
@@ -139,6 +228,16 @@ def main():
     for label, key, unit in FIGURES:
         rows.append(f"{label:{width}}  {value(before['figures'], key, unit):>16}  "
                     f"{value(after['figures'], key, unit):>16}")
+    out += block(rows)
+
+    # Power and drop from the stand-in runs, where sign-off's own checks stop (signoff/pending)
+    out += ["Power and drop, stand-in", "------------------------", ""]
+    rows = []
+    for name in (arguments.before, arguments.after):
+        path = os.path.join("build", "signoff", f"standin_{name}", "report.json")
+        figures = json.loads(read(path))["figures"]
+        rows.append(f"{name:16} power {value(figures, 'power_mw', 'mW'):>12}, static drop "
+                    f"{value(figures, 'ir_drop_pct', '%')} ({path})")
     out += block(rows)
 
     with open(arguments.out, "w") as handle:

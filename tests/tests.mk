@@ -5,7 +5,7 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
-.PHONY: test model_test unit_test assertion_controls lane_mutants bench tile_bench function early ci ci_flow_tile ci_flow_top
+.PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function early ci ci_flow_tile ci_flow_top
 
 SIGNOFF = signoff
 
@@ -66,6 +66,11 @@ ci:
 	$(MAKE) early
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top
+
+# Run every run of the patched top-level testbench of release 1.1, and its saturation bench
+eco_bench:
+	$(LEVEL_MAKE) eco_sources LEVEL=ofe_top_eco
+	tests/eco_bench.sh
 
 # Run every run of the tile-alone testbench
 tile_bench:
@@ -165,8 +170,12 @@ signoff: layout
 	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
+	$(MAKE) power_standin STANDIN_NAME=ofe_top || status=1; \
+	$(MAKE) power_standin STANDIN_NAME=ofe_top_eco || status=1; \
 	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
-	  --change-report build/ofe_top_eco/5_3_eco.rpt --checks "release 1.0 top=build/checks.log" \
+	  --change-report build/ofe_top_eco/5_3_eco.rpt --edit-list build/ofe_top_eco/5_0_change.json \
+	  --before-synth build/ofe_top/1_synth.v --before-netlist build/ofe_top/6_final.v --after-config signoff/ofe_top_eco.toml \
+	  --checks "release 1.0 top=build/checks.log" \
 	  "changed top=build/checks_eco.log" --rebuild-log build/release_check.log --out build/release-1.1.rst || status=1; \
 	exit $$status
 
