@@ -183,13 +183,12 @@ Configuration reset alone (``rst_cfg_n``)
    registers and event flags return to their reset values. A running job
    finishes with its latched parameters. BUSY follows the core's own busy level,
    which is sampled again after the reset, and a START is refused until that
-   level has been sampled. An event that the core raises while the
-   configuration reset is asserted is lost. ``JOB_CYCLES`` returns to 0. A job
-   that runs through the reset and ends with DONE after it sets ``JOB_CYCLES``
-   to its whole count, from the START that the core took before the reset. A
-   DONE that the register block would take on an edge on which its synchronised
-   reset is asserted is lost, and ``JOB_CYCLES`` then stays 0. It is never
-   written with part of a count.
+   level has been sampled. An event that the register block would take on an
+   edge on which its synchronised reset is asserted is lost; for a DONE,
+   ``JOB_CYCLES`` then stays 0. ``JOB_CYCLES`` returns to 0. A job that runs
+   through the reset and ends with DONE after it sets ``JOB_CYCLES`` to its
+   whole count, from the START that the core took before the reset. It is
+   never written with part of a count.
 
 START and BUSY
 --------------
@@ -254,17 +253,19 @@ rises with it. The ready outputs rise on the second ``clk_cfg`` edge after
 Job cycles
 ----------
 
-``JOB_CYCLES`` counts the ``clk_core`` cycles of the last job that ended with
-DONE, from the ``clk_core`` edge on which the core takes its START to the edge
-on which the core raises DONE. At the ports, the core takes a START two
+``JOB_CYCLES`` holds ``L - W - 1`` for the last job that ended with DONE,
+where ``W`` and ``L`` are defined below at the ports. Inside the block this is
+the count of ``clk_core`` cycles from the edge on which the core takes its
+START to the edge on which the core raises DONE. The core takes a START two
 ``clk_core`` cycles after the ``clk_cfg`` edge that performs the START write
 (the edge on which ``axi_bvalid`` rises for it). This holds for every START
 that is taken, also one written on the first edge after BUSY falls, because a
-START is taken only while the core is idle. The core raises DONE one cycle after
-the ``clk_core`` edge on which the NPU takes the last flow beat. With ``W`` and
-``L`` the numbers of those two edges, counted in ``clk_core`` cycles,
-``JOB_CYCLES = L - W - 1``. The count includes every cycle that the job waits
-for ISP beats or for ``npu_ready``. It saturates at 2^32 - 1, about 2.98 s at
+START is taken only while the core is idle, also the first START after either
+reset. The core raises DONE one cycle after the ``clk_core`` edge on which the
+NPU takes the last flow beat. ``W`` is the number of the ``clk_cfg`` edge that
+performs the START write and ``L`` that of the ``clk_core`` edge on which the
+NPU takes the last flow beat, both counted in ``clk_core`` cycles. The count
+includes every cycle that the job waits for ISP beats or for ``npu_ready``. It saturates at 2^32 - 1, about 2.98 s at
 1.44 GHz, and then stays there until the job ends, so a count of exactly
 2^32 - 1 reads the same as a saturated one.
 
@@ -274,7 +275,9 @@ sets EVENTS.DONE, whether or not the flag was still set from an earlier job,
 and BUSY falls on it. ``JOB_CYCLES`` is written on that edge and on no other,
 so it changes exactly when a job's DONE is taken. A read performed on that edge
 returns the value before it, as a read performed with a write to the same
-register does. A read performed on any later edge returns the new count. A read
+register does. A read performed on any later edge returns the new count. A
+write to ``JOB_CYCLES`` performed on that edge changes nothing, as on any other
+edge, and the register takes the new count. A read
 while a job runs therefore returns the count of the last job that ended with
 DONE, or 0 if no job has ended with DONE since the last configuration reset. A
 refused START changes nothing.
@@ -304,5 +307,5 @@ ISP_SHORT and ISP_LONG are set by the beat that shows the wrong length. ISP_DROP
 is set as the core reset ends, if a packet was open when it was asserted. A
 flow packet is open from its first beat on offer until its last beat is on
 offer, and NPU_CUT is set only for a flow that was open when the core reset was
-asserted. DONE is set when the NPU takes the last flow beat, on the same
-``clk_cfg`` edge on which BUSY falls.
+asserted. DONE is set, and BUSY falls, on the ``clk_cfg`` edge that the
+section Job cycles gives, after the NPU takes the last flow beat.

@@ -32,6 +32,19 @@ tile   ``ofe_halo``        boundary-column exchange
 SRAMs, clock gates and synchronisers sit behind the wrappers
 ``ofe_sram_256x256``, ``ofe_sram_256x64``, ``ofe_clk_gate`` and ``ofe_sync``.
 
+``ofe_job_timer`` (release 1.1) is one 32-bit saturating counter with its
+increment in one cycle, not split into halves. It starts at 1 on the edge after
+the sequencer's START acknowledge rises, counts while the sequencer is busy and
+has not raised DONE, and then holds until the next START, so the count is
+complete from the cycle after DONE and stays so while the register block copies
+it, at least two ``clk_core`` cycles later. The acknowledge register resets
+with the core reset; the count resets only while both synchronised resets are
+asserted, so that a core reset alone keeps it. The register block's copy,
+``job_cycles_q``, is a ``clk_cfg`` register loaded on the edge that takes DONE,
+and reset by the configuration reset. The 32 bits cross from ``clk_core`` to
+``clk_cfg`` as a path between two clocks of one source, timed in one
+``clk_core`` period like the other such paths, with no exception.
+
 Throughput
 ----------
 
@@ -210,10 +223,11 @@ tiles' M5, the macros' M4 and the rows of the strip and the west end.
 The static drop limit of 3% a rail is shared between the levels, because their
 drops add: 0.5% in the tile, which is fed over its M5 straps, and 2.5% at the
 top, which carries about 1.9 W/mm2 across the die. The top's feed points are the
-SoC's bumps over the block, not every strap. Sign-off adds the specification's
-4 mW for each 256 x 256 macro and 1.5 mW for each 256 x 64 macro to the power
-that the kit's Liberty gives, so its drop is never kinder than the
-specification's assumption.
+SoC's bumps over the block, not every strap. Sign-off takes each SRAM macro's
+power from the kit's views at the workload, about 4.0 mW for either size, which
+is at or above the specification's estimates of 4 mW and 1.5 mW. Release 1.0
+added those estimates on top of the views' power, which counted the SRAM power
+twice; from release 1.1 the limits add nothing.
 
 A tile's current reaches the top's grid only through M6 straps crossing its
 0.12 um M5 straps, about 4 ohm a micron, so the run of M5 between a tile cell
@@ -241,3 +255,22 @@ SLVT cells             at most 28% of cells                          28%
 The tile holds about 7,000 flops because all 128 bits of a pixel ride about 30
 cycles from read to write (the macro has no write mask), plus about 2,000 link
 and macro registers.
+
+Engineering change of release 1.1
+---------------------------------
+
+Release 1.1 adds ``JOB_CYCLES`` as an engineering change on the routed layout
+of release 1.0, which stays buildable as it is. The RTL and testbench changes
+are patches that make applies to a copy of the released sources. The patched
+RTL is synthesized on its own; its new registers (the timer's 33 and the
+register block's 32) and the registers whose logic differs from the released
+netlist's (the read data and the two response bits of the register block) are
+taken into the released top's final layout with the cones that feed them. The
+gates that drive nothing afterwards are swept. Only the new cells are placed,
+every other cell is held where it stands, the new flops become scan flops on
+the leaf of their clock nearest to them and are stitched into that clock's
+chain by location, the touched nets are routed again, and what misses timing
+is repaired in the same stage. The tiles, macros, pins, outline, clock trunk
+and the M8 and M9 grid are not touched. The changed top has its own sign-off
+configuration, with the locked limits of ``ofe_top`` and a frozen table that
+starts from the released top's final layout.
