@@ -16,8 +16,47 @@ gds = "build/ofe_top_eco/6_final.gds"
 # left it
 [frozen]
 start = "build/ofe_top/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
 reason = "release 1.1 is a functional change made on the routed layout of release 1.0"
+# What the change had to touch, each with its reason:
+except = [
+  # The clock tree's new sinks: the job timer's 33 registers on clk_core, and the register block's
+  # 32 copies of the count on clk_cfg, hung on existing leaves of their clocks
+  "u_job_timer.*", "u_regs.job_cycles_q*",
+  # Gates of the released read-data and response logic that drive nothing once the patched cones
+  # feed those registers, removed by the change stage's sweep (build/ofe_top_eco/5_3_eco.rpt lists them)
+  "rebuffer8072", "rebuffer680", "rebuffer8628", "rebuffer8625", "rebuffer8621", "rebuffer8623", "_36191_", "_36192_",
+  "_36193_", "_36195_", "_36197_", "_36198_", "_36199_", "_36200_", "_36201_", "_36202_",
+  "_36205_", "_36206_", "_36207_", "_36208_", "_36209_", "_36212_", "_36213_", "_36214_",
+  "_36215_", "_36216_", "_36217_", "_36218_", "_36221_", "_36222_", "_36223_", "_36224_",
+  "_36225_", "_36226_", "_36227_", "_36238_", "_36239_", "_36240_", "_36241_", "_36242_",
+  "_36243_", "_36244_", "_36245_", "_36246_", "_36256_", "_36257_", "_36258_", "_36263_",
+  "_36264_", "_36265_", "_36266_", "_36267_", "_36268_", "_36269_", "_36270_", "_36271_",
+  "_36272_", "_36273_", "_36274_", "_36398_", "_36399_", "_36400_", "_36401_", "_36437_",
+  "_36438_", "_36439_", "_36440_", "_36442_", "_36445_", "_36447_", "_36451_", "_36452_",
+  "_36456_", "_36457_", "_36458_", "_36459_", "_36460_", "_36464_", "_36465_", "_36469_",
+  "_36470_", "_36474_", "_36475_", "_36479_", "_36480_", "_36481_", "_36482_", "_36483_",
+  "_36484_", "_36485_", "_36486_", "_36487_", "_36488_", "_36489_", "_36490_", "_36491_",
+  "_36492_", "_36493_", "_36494_", "_36495_", "_36496_",
+]
+
+# Goals on the frozen figures. No released cell may move. The change may add at most what the
+# patched synthesis says it needs, 442 cells (65 new registers and 377 cells of their and the changed
+# registers' cones), times the 2.050 cells that the released top's layout holds for each synthesized
+# cell (35,155 for 17,151), with its clock buffers, hold cells and repair: 906. The release record
+# derives the bound again from the build and fails if it differs. The rerouted nets are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 906
+
+[[goal]]
+figure = "nets_rerouted"
+min = 0
 
 [[mode]]
 name = "func"
@@ -115,4 +154,4 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot",
          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[2*]", "axi_wdata[3*]",
          "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "registers are word addressed, the protection bits are ignored, and no register is wider than 16 bits, so the upper data bytes and their strobes are never read"
+reason = "registers are word addressed, the protection bits are ignored, and no writable register is wider than 16 bits (JOB_CYCLES is read-only), so the upper data bytes and their strobes are never read"

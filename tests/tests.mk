@@ -5,7 +5,8 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
-.PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function early ci ci_flow_tile ci_flow_top
+.PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function early ci ci_flow_tile ci_flow_top \
+  ci_flow_eco ci_eco_function
 
 SIGNOFF = signoff
 
@@ -58,11 +59,24 @@ early:
 	$(SIGNOFF) run signoff/ofe_tile.toml --early build/ofe_tile/3_place.def
 	$(SIGNOFF) run signoff/ofe_top.toml --early build/ofe_top/3_place.def
 
+# The engineering change of release 1.1 on the top that ci_flow_top built: the change stage, the
+# final stage and the proof of the changed layout against the patched RTL
+ci_flow_eco:
+	$(LEVEL_MAKE) final LEVEL=ofe_top_eco > build/ci_flow_ofe_top_eco.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top_eco.log; exit 1; }
+	grep -v '^  ' build/ofe_top_eco/5_3_eco.rpt
+	$(LEVEL_MAKE) equiv LEVEL=ofe_top_eco
+
+# Sign-off's lock, design and bench groups on the change's configuration
+ci_eco_function:
+	$(SIGNOFF) run signoff/ofe_top_eco.toml --only lock,design,bench --out build/signoff/ci_ofe_top_eco_function
+
 ci:
 	mkdir -p build
 	$(MAKE) model_test
 	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test lane_mutants
-	$(MAKE) function
+	$(MAKE) release_check
+	$(LEVEL_MAKE) eco_sources LEVEL=ofe_top_eco
+	$(MAKE) -j 3 function ci_flow_eco ci_eco_function
 	$(MAKE) early
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top
