@@ -29,11 +29,17 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-# Build the netlist
-synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(BUILD)/1_synth_stages
+# Build the netlist; a changed level builds its operators as the released netlist has them, from
+# the choices that the released level's synthesis wrote (SYNTH_LIKE)
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(BUILD)/1_synth_stages {*}$like_options
 
 # Write the netlist and its reports
 report_results
 report_cell_usage > $::env(BUILD)/1_synth.cells
 report_checks -path_count 20 > $::env(BUILD)/1_synth.paths
 write_netlist $::env(BUILD)/1_synth.v
+report_choices > $::env(BUILD)/1_synth.choices

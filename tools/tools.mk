@@ -5,6 +5,9 @@ SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_EFFORT ?= high
 export SYNTH_EFFORT
+# Choices of an earlier synthesis that a changed level's synthesis follows; empty for a level of its own
+SYNTH_LIKE ?=
+export SYNTH_LIKE
 
 # Place and route, scripted in OpenROAD's commands
 PNR = laypnr
