@@ -18,7 +18,7 @@ include tools/equiv.mk
 # Settings that each stage reads, part of its content stamp
 LIB_VARS = LIB_SLOW LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST
 SYNTH_VARS = DESIGN RTL_FILES RESET_INPUTS SDC_FUNC BLACKBOXES LIB_SLOW MACRO_LIBS_SLOW TECH_LEF \
-  SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT
+  SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_LIKE
 FLOORPLAN_VARS = $(LIB_VARS) DESIGN TECH_LEF SC_LEFS MACRO_LEFS DIE_AREA CORE_AREA PLACE_SITE \
   TRACKS_TCL FLOORPLAN_TCL TAP_CELL TAP_DISTANCE MACRO_HALO $(LEVEL_VARS)
 PDN_VARS = $(LIB_VARS) PDN_TCL $(LEVEL_VARS)
@@ -61,7 +61,7 @@ endef
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
 synth: $(SYNTH_DEPS)
-	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC),$(SYNTH_VARS),$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/1_synth.log)
+	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_LIKE),$(SYNTH_VARS),$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/1_synth.log)
 
 # Floorplan, power grid and scan flop swap
 floorplan: synth
@@ -104,7 +104,7 @@ else
 CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 CHANGE_EDITS = $(BUILD)/5_0_change.json
 eco_edits: synth eco_start
-	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW MACRO_LIBS_SLOW,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --macro-liberty "$(MACRO_LIBS_SLOW)" --jobs $(THREADS) --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })
+	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW MACRO_LIBS_SLOW CHANGE_UNDECIDED,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --macro-liberty "$(MACRO_LIBS_SLOW)" --undecided $(CHANGE_UNDECIDED) --jobs $(THREADS) --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })
 
 eco: eco_edits
 	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl $(CHANGE_SCRIPT) $(CHANGE_HOOKS) $(PNR_HOOKS) $(SDC_FUNC) $(RC_TCL) $(CHANGE_EDITS) $(ECO_START),$(CHANGE_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log $(CHANGE_SCRIPT))

@@ -153,12 +153,12 @@ power_standin:
 	grep -q '^PASS  power' build/standin/$(STANDIN_NAME).log && grep -q '^PASS  ir' build/standin/$(STANDIN_NAME).log
 
 # Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
-# its checksums, the change applied to the released top, the three configurations signed off side
-# by side (SIGNOFF_JOBS at a time), the project checks on the released and on the changed top, the
-# handoff of the tile and of the changed top, and the run's record in build/release-1.1.rst.
-# A release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
+# its checksums, the change applied to the released top, the three configurations signed off (the
+# tile beside the tops' layout, then the two tops side by side), the project checks on the released
+# and on the changed top, the stand-in power and drop of both tops, the handoff of the tile and of
+# the changed top, and the run's record in build/release-1.1.rst. A release passes
+# SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
 SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
 SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES))
 .PHONY: layout_eco release_check power_standin $(SIGNOFF_LEVELS)
@@ -175,17 +175,35 @@ $(SIGNOFF_LEVELS): signoff_%:
 	status=0; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1 || status=1; \
 	tail -n 45 build/signoff_$*.log; exit $$status
 
-signoff: layout
+# The released top, the rebuild check and the change, while the tile's sign-off runs beside them
+.PHONY: layout_tops check_logs standin_ofe_top standin_ofe_top_eco
+layout_tops:
 	status=0; \
+	$(LEVEL_MAKE) final LEVEL=ofe_top || status=1; \
 	$(MAKE) release_check || status=1; \
 	$(MAKE) layout_eco || status=1; \
-	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_LEVELS) || status=1; \
+	exit $$status
+
+# The project checks on the released and on the changed top, each into its log
+check_logs:
+	status=0; \
 	$(MAKE) checks 2>&1 | tee build/checks.log || status=1; \
 	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log || status=1; \
+	exit $$status
+
+standin_ofe_top standin_ofe_top_eco: standin_%:
+	$(MAKE) power_standin STANDIN_NAME=$*
+
+# The tops' sign-off reads the tile's sign-off report (its levels check and the tile's power), so
+# the tile's sign-off ends before theirs start.
+signoff:
+	status=0; \
+	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
+	$(MAKE) -k -j 2 signoff_ofe_tile layout_tops || status=1; \
+	$(MAKE) -k -j 2 signoff_ofe_top signoff_ofe_top_eco || status=1; \
+	$(MAKE) -k -j 3 check_logs standin_ofe_top standin_ofe_top_eco || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
-	$(MAKE) power_standin STANDIN_NAME=ofe_top || status=1; \
-	$(MAKE) power_standin STANDIN_NAME=ofe_top_eco || status=1; \
 	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
 	  --change-report build/ofe_top_eco/5_3_eco.rpt --edit-list build/ofe_top_eco/5_0_change.json \
 	  --before-synth build/ofe_top/1_synth.v --before-netlist build/ofe_top/6_final.v --after-config signoff/ofe_top_eco.toml \

@@ -147,6 +147,28 @@ proc find_iterm {inst pin} {
   return $iterm
 }
 
+# Output net of the buffer that an input port's net drives, when the net drives buffers alone
+proc port_buffer_output {net} {
+  set found NULL
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    if {$found eq "NULL"} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set found [$pin getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] 1
@@ -340,6 +362,12 @@ proc edit_net {spec user} {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $::block [dict get $spec port]]
       $term connect $net
+    }
+    # Where the flow put a buffer behind the input port, new logic loads the buffer's output, so
+    # that every port still meets a buffer before any logic
+    set buffered [port_buffer_output $net]
+    if {$buffered ne "NULL"} {
+      return $buffered
     }
     return $net
   }

@@ -15,8 +15,10 @@ RTL_FILES = $(ECO_SRC)/rtl/ofe_lane_pkg.sv $(ECO_SRC)/rtl/ofe_tile_pkg.sv $(ECO_
   $(ECO_SRC)/rtl/ofe_job_timer.sv $(ECO_SRC)/rtl/ofe_tile.sv $(ECO_SRC)/rtl/ofe_top.sv
 include flow/ofe_top/config.mk
 
-# Synthesis reads the patched copy, which make writes first
-SYNTH_DEPS = eco_sources
+# Synthesis reads the patched copy, which make writes first, and builds the operators as the
+# released top's synthesis did, so that the unchanged logic keeps its form
+SYNTH_DEPS = eco_sources eco_start
+export SYNTH_LIKE = build/ofe_top/1_synth.choices
 
 # The change starts from the released top's final layout, which make builds first
 export ECO_START = build/ofe_top/6_final.odb
@@ -26,6 +28,8 @@ ECO_START_NETLIST = build/ofe_top/6_final.v
 
 # Change stage: the edit list from the netlists, then the edits on the layout
 CHANGE_EDITS_SCRIPT = scripts/eco/edits.py
+# An endpoint that the solver leaves open: keep (left as released) or change (taken as changed)
+CHANGE_UNDECIDED ?= keep
 export CHANGE_SCRIPT = flow/ofe_top_eco/change.tcl
 CHANGE_HOOKS = $(PNR_CHANGE_HOOKS)
 
