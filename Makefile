@@ -56,7 +56,7 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: eco_sources eco_start eco_edits synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route \
+.PHONY: eco_sources eco_start eco_edits synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route picture_change \
   check_floorplan clean_level tcl
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
@@ -188,6 +188,10 @@ picture: place
 
 picture_route: final
 	$(call stage,$(BUILD)/6_final.png,flow/picture.tcl $(BUILD)/6_final.def,TECH_LEF SC_LEFS MACRO_LEFS,PICTURE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/6_final.picture.log 2>&1)
+
+# Picture of a changed level's west end, with the change's cells highlighted
+picture_change: final
+	$(call stage,$(BUILD)/6_final.change.png,flow/ofe_top_eco/picture_change.tcl $(BUILD)/6_final.def,TECH_LEF SC_LEFS MACRO_LEFS,QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/ofe_top_eco/picture_change.tcl > $(BUILD)/6_final.change.log 2>&1)
 
 # Floorplan and scan targets of the placed level
 CHECKED_DEF ?= $(BUILD)/3_place.def
