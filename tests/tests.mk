@@ -154,9 +154,9 @@ power_standin:
 
 # Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
 # its checksums, the change applied to the released top, the three configurations signed off (the
-# tile beside the tops' layout, then the two tops side by side), the project checks on the released
-# and on the changed top, the stand-in power and drop of both tops, the handoff of the tile and of
-# the changed top, and the run's record in build/release-1.1.rst. A release passes
+# tile beside the tops' layout, then the released top, then the changed top), the project checks
+# on the released and on the changed top, the stand-in power and drop of both tops, the handoff of
+# the tile and of the changed top, and the run's record in build/release-1.1.rst. A release passes
 # SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
@@ -176,7 +176,7 @@ $(SIGNOFF_LEVELS): signoff_%:
 	tail -n 45 build/signoff_$*.log; exit $$status
 
 # The released top, the rebuild check and the change, while the tile's sign-off runs beside them
-.PHONY: layout_tops check_logs standin_ofe_top standin_ofe_top_eco
+.PHONY: layout_tops check_log_top check_log_eco standin_ofe_top standin_ofe_top_eco
 layout_tops:
 	status=0; \
 	$(LEVEL_MAKE) final LEVEL=ofe_top || status=1; \
@@ -185,23 +185,25 @@ layout_tops:
 	exit $$status
 
 # The project checks on the released and on the changed top, each into its log
-check_logs:
-	status=0; \
-	$(MAKE) checks 2>&1 | tee build/checks.log || status=1; \
-	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log || status=1; \
-	exit $$status
+check_log_top:
+	$(MAKE) checks 2>&1 | tee build/checks.log
+
+check_log_eco:
+	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log
 
 standin_ofe_top standin_ofe_top_eco: standin_%:
 	$(MAKE) power_standin STANDIN_NAME=$*
 
 # The tops' sign-off reads the tile's sign-off report (its levels check and the tile's power), so
-# the tile's sign-off ends before theirs start.
+# the tile's sign-off ends before theirs start. The two tops' sign-offs do not run side by side:
+# together they took more than the machine's 48 GB, and one was stopped.
 signoff:
 	status=0; \
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
 	$(MAKE) -k -j 2 signoff_ofe_tile layout_tops || status=1; \
-	$(MAKE) -k -j 2 signoff_ofe_top signoff_ofe_top_eco || status=1; \
-	$(MAKE) -k -j 3 check_logs standin_ofe_top standin_ofe_top_eco || status=1; \
+	$(MAKE) signoff_ofe_top || status=1; \
+	$(MAKE) -k -j 3 signoff_ofe_top_eco check_log_top standin_ofe_top || status=1; \
+	$(MAKE) -k -j 2 check_log_eco standin_ofe_top_eco || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
 	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
