@@ -5,7 +5,8 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
-.PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function early ci ci_flow_tile ci_flow_top \
+.PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function function_tile function_top \
+  early ci ci_flow_tile ci_flow_top \
   ci_flow_eco ci_eco_function
 
 SIGNOFF = signoff
@@ -41,8 +42,12 @@ test: model_test unit_test lane_mutants bench tile_bench
 
 # Check the design description, the locked limits, the testbench, coverage and
 # mutants at both levels
-function:
+function: function_tile function_top
+
+function_tile:
 	$(SIGNOFF) run signoff/ofe_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ofe_tile_function
+
+function_top:
 	$(SIGNOFF) run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_ofe_top_function
 
 # Build each level as far as the flow goes, and hold it to its floorplan targets
@@ -76,7 +81,7 @@ ci:
 	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test lane_mutants
 	$(MAKE) release_check
 	$(LEVEL_MAKE) eco_sources LEVEL=ofe_top_eco
-	$(MAKE) -j 3 function ci_flow_eco ci_eco_function
+	$(MAKE) -j 4 function_tile function_top ci_flow_eco ci_eco_function
 	$(MAKE) early
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top
