@@ -7,7 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each finding below has its failing case, its severity, the
 fix now in the plan, and the test or run that covers it. A second reading of the
 plan added the cases R2-1 to R2-4, and a reading of the changed clock trunk, scan
-order and power grid added R3-1 to R3-4.
+order and power grid added R3-1 to R3-4. The findings of release 1.1 follow
+in a table of their own.
 
 The column "status" gives what the covering test or run showed. "bench" names
 a run of the top-level testbench, and "flow" a stage or script of the layout
@@ -325,3 +326,169 @@ flow.
        strap, not only the analysis' feed point. Release run: top 2.15%
        (VDD) and 2.05% (VSS), tile 0.35% and 0.41%; the worst point is still
        a tile's middle row
+
+Release 1.1
+-----------
+
+The specified change of release 1.1 (the register ``JOB_CYCLES``) was read
+from three documents alone: the requirements, *Crowfoot-OFE interface* and
+*Crowfoot-OFE implementation plan*, without the RTL, the bench or their
+patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and R4-2.
+"job_cycles" and "saturation" name runs of the patched top-level testbench
+(``tests/eco_bench.sh``), and "release 1.1 run" the run recorded in
+``runs/release-1.1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 6 24 24 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - J-1
+     - The interface gives the edge that takes DONE twice: on the NPU's last
+       beat (section Event timing) and on the first ``clk_cfg`` edge at least
+       three ``clk_core`` cycles after it (section Job cycles).
+     - fault
+     - Event timing now refers to the section Job cycles, which alone gives
+       the edge.
+     - job_cycles: reads of ``JOB_CYCLES`` on every ``clk_cfg`` edge around
+       DONE, with the last beat on each ``clk_cfg`` phase, and EVENTS.DONE on
+       the same edge.
+     - job_cycles passes: with the last beat on either ``clk_cfg`` phase, the
+       read on the DONE edge returns the count before and every later read the
+       new count
+   * - J-2
+     - Two rules for losing an event in a configuration reset count from
+       different points (the reset pin and the synchronised reset), and
+       disagree for a DONE just after the release.
+     - fault
+     - The interface keeps only the rule at the register block's synchronised
+       reset. A rule in port terms (edges after ``rst_cfg_n`` rises) is not
+       given.
+     - cfg_reset_job and job_cycles: a configuration reset in mid-job, the
+       count after a job that runs through it, and an access in the first
+       cycle after the reset. A sweep of the release across the DONE edge is
+       not made.
+     - cfg_reset_job and job_cycles pass; the sweep is open
+   * - J-3
+     - A core reset that meets DONE has no stated outcome, and whether ABORTED
+       is set beside DONE is open.
+     - fault
+     - None in the interface: its text covers a DONE raised before the core's
+       logic reset and a job that the reset ends, not the edges between.
+     - job_cycles: a core reset placed at several phases around the last
+       beat; the bench takes DONE with or without ABORTED and checks
+       ``JOB_CYCLES`` against the job when DONE is set and against the job
+       before when it is not.
+     - core_reset_job passes; with the reset 0.3 cycles after the last beat
+       DONE and ABORTED are both set and the count is the job's (11,063 and
+       11,064). The interface does not yet state this. Open
+   * - J-4
+     - ``ID`` keeps 0x0FE10100 in release 1.1, so a driver finds
+       ``JOB_CYCLES`` only by its response.
+     - fault
+     - Not changed: ``ID`` holds the block identifier, and its fields are not
+       defined as a release number. Open.
+     - registers: ``ID`` read after each reset.
+     - open
+   * - J-5
+     - The count's endpoints are given first by internal edges, and "cycles
+       from S to D" reads two ways.
+     - ambiguity
+     - ``L - W - 1`` at the ports is now the definition; the internal edges
+       explain it, and the interface states that it holds for the first START
+       after either reset.
+     - workload, job_cycles: every job's count against the bench's own
+       ``L - W - 1``, also the first job after each reset.
+     - workload, job_cycles, core_reset_job and cfg_reset_job pass
+   * - J-6
+     - The workload's count depends on the stimulus.
+     - ambiguity
+     - The specification's section Job sequence states the stimulus beside
+       the three values (ISP packets offered early, beats on consecutive
+       cycles, ``npu_ready`` high).
+     - workload: the three counts against the specification's.
+     - workload passes: 21,939, 13,088 and 10,464
+   * - J-7
+     - Saturation at 2^32 - 1 cannot be reached in simulation.
+     - remark
+     - The saturation bench forces the core's count near its limit in mid-job
+       and checks jobs that end before, at and after the limit. It reaches
+       inside the design, so it runs on the RTL only and is not one of the
+       sign-off runs.
+     - saturation, from zero and from random registers.
+     - saturation passes: jobs ending 1 before, at, 1 and 400 past the limit
+       read 0xFFFFFFFE, then 0xFFFFFFFF
+   * - J-8
+     - The reset of the core's count is internal state that no test sees, and
+       the two synchronised resets may not overlap.
+     - ambiguity
+     - No change: the interface keeps the sentence, since it says what a scan
+       shift leaves behind. What is seen at the ports is covered.
+     - job_cycles: reads in the first access after each reset alone.
+     - core_reset_job, cfg_reset_job pass
+   * - J-9
+     - A write to ``JOB_CYCLES`` on the edge that takes DONE has no stated
+       outcome, and writes to 0x028 return OKAY where release 1.0 returned
+       SLVERR.
+     - remark
+     - The interface now states that such a write changes nothing and the
+       register takes the new count. The response is the one that the
+       register table implies for a listed read-only register.
+     - job_cycles: writes of all ones to 0x028 with every strobe pattern,
+       then reads.
+     - job_cycles passes (writes of all ones, their complement and zeros;
+       strobe patterns are not swept)
+   * - J-10
+     - The plan gives ``ofe_job_timer`` a clock but no reset, connections or
+       timing of its 32-bit path into ``clk_cfg``.
+     - fault
+     - The plan's section Units now gives the counter, its resets, the
+       register block's copy and the crossing, timed in one ``clk_core``
+       period with no exception.
+     - Sign-off crossings and timing of the changed top.
+     - release 1.1 run: crossings pass on the changed top (3 of 3), and slack
+       at every corner in both modes (setup +13.1 ps, hold +2.0 ps)
+   * - J-11
+     - A counter split to meet timing could be copied while a carry settles.
+     - ambiguity
+     - The plan states one 32-bit counter, complete from the cycle after DONE
+       and held until the next START.
+     - Sign-off timing of the changed top (the increment meets one cycle).
+       Jobs that end on a carry into the upper half are not run.
+     - release 1.1 run: setup met at every corner; the carry test is open
+   * - J-12
+     - The plan does not say how release 1.1 enters the released design.
+     - remark
+     - The plan's section Engineering change of release 1.1.
+     - ``make signoff``: release 1.0 rebuilt and compared, the change stage,
+       and the changed top's configuration.
+     - release 1.1 run: rebuild equal to release 1.0, the change stage, and the
+       changed top SIGNOFF OPEN on the two power tool rows alone
+   * - R4-1
+     - The layout's scripts called two commands of one place-and-route tool
+       (the repair after routing and the layer range of a net), which
+       OpenROAD lacks.
+     - medium
+     - The scripts call procs of a hooks file that the make include names; the
+       tool's commands are only in that file.
+     - Rebuild of release 1.0 with the hooks, compared with the release's
+       checksums.
+     - release_check passes: 1_synth.v, 6_final.v and 6_final.def of both
+       levels equal the release's
+   * - R4-2
+     - The top's SRAM power was counted twice: sign-off took each macro's
+       power from the kit's views (about 4.0 mW) and the limits added the
+       specification's 4.0 and 1.5 mW on top.
+     - high
+     - The locked limits add nothing. Sign-off's power and drop checks stop on
+       a macro power of 0 (a listed tool item), so a copy of the configuration
+       that adds 0.001 mW to each macro stands in.
+     - Power and drop of the released and of the changed top.
+     - release 1.1 run, stand-in: 498.5 mW and 2.13% (VDD), 2.04% (VSS) on the
+       released top; 498.6 mW and the same drop on the changed top. The tool
+       rows stay open

@@ -12,6 +12,19 @@ gives those macros a typical view only (see SRAM caveats below). Figures of
 the top that rest on the tile are taken from the tile's own abstract and
 timing views, except where flat timing is named.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``JOB_CYCLES`` at 0x028, the
+``clk_core`` cycles of the last job that ended with DONE (*Crowfoot-OFE
+interface*, section Job cycles). Its ports, pins, outline, views of the tile
+and clocks are those of release 1.0, so a SoC built for release 1.0 takes it
+as it is, with three differences: a read or write of 0x028 now returns OKAY
+where release 1.0 returned SLVERR, ``ID`` still reads 0x0FE10100, so software
+cannot tell the releases apart by ``ID``, and two scan chains are longer
+(below). ``RR`` is the release 1.1 run of ``runs/release-1.1.rst``, which
+rebuilt release 1.0 from the same commit and made the change on it.
+
 Clocks
 ------
 
@@ -108,18 +121,23 @@ clock as above.
 chain                              flops   ``scan_out`` against
                                            ``scan_in``
 =================================  ======  ==========================
-``scan_in[0]`` to ``scan_out[0]``  10,996  same
+``scan_in[0]`` to ``scan_out[0]``  10,996  same (release 1.0)
+``scan_in[0]`` to ``scan_out[0]``  11,029  inverted (release 1.1)
 ``scan_in[n]`` to ``scan_out[n]``  11,009  inverted
 for n = 1, 3, 5, 7
 ``scan_in[n]`` to ``scan_out[n]``  10,997  inverted
 for n = 2, 4, 6
-``scan_cfg_in`` to                 165     inverted (``clk_cfg``)
-``scan_cfg_out``
+``scan_cfg_in`` to                 165     inverted (``clk_cfg``,
+``scan_cfg_out``                           release 1.0)
+``scan_cfg_in`` to                 197     inverted (``clk_cfg``,
+``scan_cfg_out``                           release 1.1)
 =================================  ======  ==========================
 
 The lengths and polarities are those of the project's scan-shift check on the
 released netlists (R), which shifts 256 pattern bits through every chain of the
-flat gate-level netlist. The scan flops have only an inverted output, so a
+flat gate-level netlist. Release 1.1 adds the job timer's 33 flops to the end
+of chain 0 in the top and the register block's 32 copies of the count to the
+``clk_cfg`` chain; the other chains are as in release 1.0. The scan flops have only an inverted output, so a
 chain inverts when its length is odd. The ``clk_core`` chains run through every tile and end in the top's
 own flops; each segment is ordered by clock leaf, so no shift path captures on
 a leaf clocked more than 8 ps later than its own.

@@ -175,3 +175,7 @@ between the two clocks. The rows of ``top_closure`` are described in
 ``top_closure.rst``; the last of them is the released top's recipe, whose
 release run is recorded in ``release.rst``. Overflow is
 that of global routing, over the quarter of the tracks that it holds back.
+
+Release 1.1, the engineering change that adds ``JOB_CYCLES`` on the released
+top, is recorded in ``release-1.1.rst``, with the generated record of its run
+in ``release-1.1-record.rst``.
