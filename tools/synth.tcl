@@ -28,6 +28,9 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+}
 
 # Build the netlist; a changed level builds its operators as the released netlist has them, from
 # the choices that the released level's synthesis wrote (SYNTH_LIKE)
