@@ -230,16 +230,6 @@ def main():
                     f"{value(after['figures'], key, unit):>16}")
     out += block(rows)
 
-    # Power and drop from the stand-in runs, where sign-off's own checks stop (signoff/pending)
-    out += ["Power and drop, stand-in", "------------------------", ""]
-    rows = []
-    for name in (arguments.before, arguments.after):
-        path = os.path.join("build", "signoff", f"standin_{name}", "report.json")
-        figures = json.loads(read(path))["figures"]
-        rows.append(f"{name:16} power {value(figures, 'power_mw', 'mW'):>12}, static drop "
-                    f"{value(figures, 'ir_drop_pct', '%')} ({path})")
-    out += block(rows)
-
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"release_record: wrote {arguments.out}")

@@ -55,10 +55,7 @@ output_ns = [0.0, 0.600]
 
 # SRAM power for the static drop: the specification estimates 4 mW for each 256x256 macro and
 # 1.5 mW for each 256x64 macro. The kit's views already give each instance about 4.0 mW at the
-# workload, at or above those estimates, so nothing is added to them.
-[power]
-macro_mw.fakeram7_256x256 = 0.0
-macro_mw.fakeram_256x64 = 0.0
+# workload, at or above those estimates, so no macro power is added to them.
 
 # array throughput
 [[goal]]

@@ -78,7 +78,7 @@ ci_eco_function:
 ci:
 	mkdir -p build
 	$(MAKE) model_test
-	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test lane_mutants
+	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test
 	$(MAKE) release_check
 	$(LEVEL_MAKE) eco_sources LEVEL=ofe_top_eco
 	$(MAKE) -j 4 function_tile function_top ci_flow_eco ci_eco_function
@@ -143,30 +143,16 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Stand-in for the sign-off power and drop checks of a top configuration, which stop on the locked
-# macro_mw of 0 (signoff/pending): the same two checks on a copy of the configuration under
-# build/standin whose limits add 0.001 mW to each SRAM instance instead, which only adds current.
-STANDIN_NAME ?= ofe_top
-power_standin:
-	@mkdir -p build/standin/$(STANDIN_NAME)
-	sed -e 's/^\(macro_mw\.[A-Za-z0-9_]*\) = 0\.0$$/\1 = 0.001/' signoff/ofe_top.limits.toml > build/standin/$(STANDIN_NAME)/ofe_top.limits.toml
-	grep -c '= 0.001$$' build/standin/$(STANDIN_NAME)/ofe_top.limits.toml | grep -qx 2
-	sed -e 's#"signoff/ofe_top.limits.toml"#"build/standin/$(STANDIN_NAME)/ofe_top.limits.toml"#' signoff/$(STANDIN_NAME).toml \
-	  > build/standin/$(STANDIN_NAME)/$(STANDIN_NAME).toml
-	$(SIGNOFF) run build/standin/$(STANDIN_NAME)/$(STANDIN_NAME).toml --only power,ir -v --out build/signoff/standin_$(STANDIN_NAME) \
-	  2>&1 | tee build/standin/$(STANDIN_NAME).log
-	grep -q '^PASS  power' build/standin/$(STANDIN_NAME).log && grep -q '^PASS  ir' build/standin/$(STANDIN_NAME).log
-
 # Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
 # its checksums, the change applied to the released top, the three configurations signed off (the
-# tile beside the tops' layout, then the released top, then the changed top), the project checks
-# on the released and on the changed top, the stand-in power and drop of both tops, the handoff of
-# the tile and of the changed top, and the run's record in build/release-1.1.rst. A release passes
+# tile beside the tops' layout, then the released top beside the lane mutant proofs, then the
+# changed top), the project checks on the released and on the changed top, the handoff of the tile
+# and of the changed top, and the run's record in build/release-1.1.rst. A release passes
 # SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
 SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES))
-.PHONY: layout_eco release_check power_standin $(SIGNOFF_LEVELS)
+.PHONY: layout_eco release_check $(SIGNOFF_LEVELS)
 
 layout_eco:
 	$(LEVEL_MAKE) final LEVEL=ofe_top_eco
@@ -181,7 +167,7 @@ $(SIGNOFF_LEVELS): signoff_%:
 	tail -n 45 build/signoff_$*.log; exit $$status
 
 # The released top, the rebuild check and the change, while the tile's sign-off runs beside them
-.PHONY: layout_tops check_log_top check_log_eco standin_ofe_top standin_ofe_top_eco
+.PHONY: layout_tops check_log_top check_log_eco check_logs lane_mutants_log
 layout_tops:
 	status=0; \
 	$(LEVEL_MAKE) final LEVEL=ofe_top || status=1; \
@@ -189,15 +175,20 @@ layout_tops:
 	$(MAKE) layout_eco || status=1; \
 	exit $$status
 
-# The project checks on the released and on the changed top, each into its log
+# The project checks on the released and on the changed top, each into its log. They share
+# build/checks, so the two run one after the other.
 check_log_top:
 	$(MAKE) checks 2>&1 | tee build/checks.log
 
 check_log_eco:
 	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log
 
-standin_ofe_top standin_ofe_top_eco: standin_%:
-	$(MAKE) power_standin STANDIN_NAME=$*
+check_logs:
+	status=0; $(MAKE) check_log_top || status=1; $(MAKE) check_log_eco || status=1; exit $$status
+
+# The lane mutant proofs, into their log; two entries side by side beside the top's sign-off
+lane_mutants_log:
+	$(MAKE) lane_mutants LANE_MUTANT_JOBS=2 2>&1 | tee build/lane_mutants.log
 
 # The tops' sign-off reads the tile's sign-off report (its levels check and the tile's power), so
 # the tile's sign-off ends before theirs start. The two tops' sign-offs do not run side by side:
@@ -206,16 +197,15 @@ signoff:
 	status=0; \
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
 	$(MAKE) -k -j 2 signoff_ofe_tile layout_tops || status=1; \
-	$(MAKE) signoff_ofe_top || status=1; \
-	$(MAKE) -k -j 3 signoff_ofe_top_eco check_log_top standin_ofe_top || status=1; \
-	$(MAKE) -k -j 2 check_log_eco standin_ofe_top_eco || status=1; \
+	$(MAKE) -k -j 2 signoff_ofe_top lane_mutants_log || status=1; \
+	$(MAKE) -k -j 2 signoff_ofe_top_eco check_logs || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
 	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
 	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
 	  --change-report build/ofe_top_eco/5_3_eco.rpt --edit-list build/ofe_top_eco/5_0_change.json \
 	  --before-synth build/ofe_top/1_synth.v --before-netlist build/ofe_top/6_final.v --after-config signoff/ofe_top_eco.toml \
 	  --checks "release 1.0 top=build/checks.log" \
-	  "changed top=build/checks_eco.log" --rebuild-log build/release_check.log --out build/release-1.1.rst || status=1; \
+	  "changed top=build/checks_eco.log" "lane mutant proofs=build/lane_mutants.log" --rebuild-log build/release_check.log --out build/release-1.1.rst || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the
