@@ -9,6 +9,10 @@ ROUTE_THREADS ?= 8
 BUILD = build/$(LEVEL)
 export LEVEL THREADS BUILD
 
+# Constraints that synthesis reads after the functional ones, for a level that needs a tighter budget
+SYNTH_SDC ?=
+export SYNTH_SDC
+
 include tools/tools.mk
 include flow/platform.mk
 include flow/$(LEVEL)/config.mk
@@ -18,7 +22,7 @@ include tools/equiv.mk
 # Settings that each stage reads, part of its content stamp
 LIB_VARS = LIB_SLOW LIB_FAST MACRO_LIBS_SLOW MACRO_LIBS_FAST
 SYNTH_VARS = DESIGN RTL_FILES RESET_INPUTS SDC_FUNC BLACKBOXES LIB_SLOW MACRO_LIBS_SLOW TECH_LEF \
-  SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_LIKE
+  SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_LIKE SYNTH_SDC
 FLOORPLAN_VARS = $(LIB_VARS) DESIGN TECH_LEF SC_LEFS MACRO_LEFS DIE_AREA CORE_AREA PLACE_SITE \
   TRACKS_TCL FLOORPLAN_TCL TAP_CELL TAP_DISTANCE MACRO_HALO $(LEVEL_VARS)
 PDN_VARS = $(LIB_VARS) PDN_TCL $(LEVEL_VARS)
@@ -61,7 +65,7 @@ endef
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
 synth: $(SYNTH_DEPS)
-	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_LIKE),$(SYNTH_VARS),$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/1_synth.log)
+	$(call stage,$(BUILD)/1_synth.v,$(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SDC) $(SYNTH_LIKE),$(SYNTH_VARS),$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/1_synth.log)
 
 # Floorplan, power grid and scan flop swap
 floorplan: synth

@@ -78,7 +78,8 @@ address that is not listed returns SLVERR, and a read of one returns 0.
 ======  ================  ====  ===========  ==========================================
 addr    name              type  reset        fields
 ======  ================  ====  ===========  ==========================================
-0x000   ``ID``            RO    0x0FE10100   block identifier
+0x000   ``ID``            RO    0x0FE10101   [31:16] block 0x0FE1, [15:8] major release,
+                                             [7:0] minor release (0x0FE10100 in release 1.0)
 0x004   ``CONTROL``       RW    0            [0] START (write 1, reads 0), [1] INIT_FLOW
 0x008   ``STATUS``        RO    0            [0] BUSY, [1] CORE_RESET
 0x00C   ``EVENTS``        W1C   0            [0] DONE, [1] START_REFUSED, [2] ABORTED,
@@ -97,7 +98,9 @@ addr    name              type  reset        fields
 ``irq`` is ``|(EVENTS & IRQ_ENABLE)``, from a register.
 
 Release 1.0 has no ``JOB_CYCLES``: there, 0x028 is not listed, and an access
-to it returns SLVERR.
+to it returns SLVERR. ``ID`` tells the releases apart: its minor release field
+reads 0 in release 1.0 and 1 in release 1.1, so a driver reads ``ID`` before it
+uses ``JOB_CYCLES``.
 
 Tile ports
 ----------
@@ -177,6 +180,23 @@ Core reset alone (``rst_core_n``)
    the core raised before its logic reset still sets DONE and ``JOB_CYCLES``,
    since the core's events and its count are held through a core reset alone.
 
+   A core reset that meets the end of a job has one of three outcomes, by the
+   first ``clk_core`` edge ``R`` that sees ``rst_core_n`` low. ``L`` is the
+   ``clk_core`` edge on which the NPU takes the last flow beat, and ``D`` the
+   ``clk_cfg`` edge that takes DONE (``L + 3`` or ``L + 4``, section Job cycles).
+
+   * ``R`` up to ``L - 1``: the core's logic resets before it raises DONE. The
+     job ends with ABORTED alone, and ``JOB_CYCLES`` keeps its value.
+   * ``R`` from ``L`` to ``D - 2``: the core raises DONE, and the register
+     block sees the synchronised core reset while BUSY is still 1. Both DONE
+     and ABORTED are set, ABORTED on ``D`` or on an earlier ``clk_cfg`` edge,
+     and ``JOB_CYCLES`` takes the job's whole count on ``D``.
+   * ``R`` from ``D - 1`` on: BUSY falls on ``D`` before the register block
+     sees the reset, so DONE alone is set, with the job's count.
+
+   A fall of ``rst_core_n`` within a flip-flop's setup and hold window of an
+   edge is seen on that edge or on the next.
+
 Configuration reset alone (``rst_cfg_n``)
    ``rst_cfg_n`` is the AXI4-Lite interface reset and must be asserted together
    with the master's. Every AXI4-Lite ready and valid output is held low, and the
@@ -185,7 +205,15 @@ Configuration reset alone (``rst_cfg_n``)
    which is sampled again after the reset, and a START is refused until that
    level has been sampled. An event that the register block would take on an
    edge on which its synchronised reset is asserted is lost; for a DONE,
-   ``JOB_CYCLES`` then stays 0. ``JOB_CYCLES`` returns to 0. A job that runs
+   ``JOB_CYCLES`` then stays 0. At the ports: with ``F`` the first ``clk_cfg``
+   edge that sees ``rst_cfg_n`` high, an event that the register block would
+   take on ``F``, on the ``clk_cfg`` edge after it, or while ``rst_cfg_n`` is
+   low, is lost; one taken on the second ``clk_cfg`` edge after ``F`` or later
+   is set. A DONE whose edge ``D`` (section Job cycles) is ``F`` or the
+   ``clk_cfg`` edge after it is thus lost, and one whose ``D`` is later sets DONE
+   and ``JOB_CYCLES``. A rise of ``rst_cfg_n`` within a flip-flop's setup and
+   hold window of an edge is seen on that edge or on the next. ``JOB_CYCLES``
+   returns to 0. A job that runs
    through the reset and ends with DONE after it sets ``JOB_CYCLES`` to its
    whole count, from the START that the core took before the reset. It is
    never written with part of a count.

@@ -9,14 +9,17 @@ diff -ruN a/rtl/ofe_axil_regs.sv b/rtl/ofe_axil_regs.sv
  
    output logic        init_flow_o,
    output logic [3:0]  warps_o,
-@@ -52,6 +53,7 @@
+@@ -52,8 +53,9 @@
    localparam logic [9:0] INDEX_TAU_THETA = 10'd7;
    localparam logic [9:0] INDEX_THETA = 10'd8;
    localparam logic [9:0] INDEX_LAMBDA_THETA = 10'd9;
 +  localparam logic [9:0] INDEX_JOB_CYCLES = 10'd10;
  
-   localparam logic [31:0] BLOCK_ID = 32'h0FE1_0100;
+-  localparam logic [31:0] BLOCK_ID = 32'h0FE1_0100;
++  localparam logic [31:0] BLOCK_ID = 32'h0FE1_0101;
    localparam logic [1:0] RESP_OKAY = 2'b00;
+   localparam logic [1:0] RESP_SLVERR = 2'b10;
+ 
 @@ -106,6 +108,7 @@
    logic [6:0]  irq_enable_q;
    logic [6:0]  event_set;

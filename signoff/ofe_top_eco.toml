@@ -42,9 +42,9 @@ except = [
 ]
 
 # Goals on the frozen figures. No released cell may move. The change may add at most what the
-# patched synthesis says it needs, 461 cells (65 new registers and 396 cells of their and the changed
+# patched synthesis says it needs, 455 cells (65 new registers and 390 cells of their and the changed
 # registers' cones), times the 2.050 cells that the released top's layout holds for each synthesized
-# cell (35,155 for 17,151), with its clock buffers, hold cells and repair: 945. The release record
+# cell (35,155 for 17,151), with its clock buffers, hold cells and repair: 933. The release record
 # derives the bound again from the build and fails if it differs. The rerouted nets are recorded.
 [[goal]]
 figure = "cells_moved"
@@ -52,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 945
+max = 933
 
 [[goal]]
 figure = "nets_rerouted"

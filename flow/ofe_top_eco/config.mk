@@ -20,6 +20,10 @@ include flow/ofe_top/config.mk
 SYNTH_DEPS = eco_sources eco_start
 export SYNTH_LIKE = build/ofe_top/1_synth.choices
 
+# The job counter's increment is built for a tighter budget than the clock, because the change stage
+# can only size its cells once they sit in the released layout
+export SYNTH_SDC = constraints/ofe_top_eco.synth.sdc
+
 # The change starts from the released top's final layout, which make builds first
 export ECO_START = build/ofe_top/6_final.odb
 ECO_START_LEVEL = ofe_top
