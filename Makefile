@@ -105,7 +105,7 @@ else
 # that layout and the level's new netlist, and writes 5_3_eco.odb, from which the final stage goes on.
 # The edit list comes first: the new and changed registers and the cones that feed them, from the
 # new netlist, with every input of a cone mapped onto the released layout's netlist.
-CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+CHANGE_VARS = $(ROUTE_VARS) ECO_START SCAN_ENABLE SCAN_CLOCKS SCAN_SEGMENTS ECO_SETUP_MARGIN ECO_HOLD_MARGIN CHANGE_CROSSING_HOLD_UNCERTAINTY
 CHANGE_EDITS = $(BUILD)/5_0_change.json
 eco_edits: synth eco_start
 	$(call stage,$(CHANGE_EDITS),$(CHANGE_EDITS_SCRIPT) $(ECO_START_SYNTH) $(ECO_START_NETLIST) $(BUILD)/1_synth.v,LIB_SLOW MACRO_LIBS_SLOW CHANGE_UNDECIDED,python3 $(CHANGE_EDITS_SCRIPT) --old $(ECO_START_SYNTH) --new $(BUILD)/1_synth.v --layout $(ECO_START_NETLIST) --liberty "$(LIB_SLOW)" --macro-liberty "$(MACRO_LIBS_SLOW)" --undecided $(CHANGE_UNDECIDED) --jobs $(THREADS) --out $(CHANGE_EDITS) > $(BUILD)/5_0_change.log 2>&1 || { tail -n 30 $(BUILD)/5_0_change.log; false; })

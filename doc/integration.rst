@@ -20,9 +20,9 @@ Release 1.1 adds the read-only register ``JOB_CYCLES`` at 0x028, the
 interface*, section Job cycles). Its ports, pins, outline, views of the tile
 and clocks are those of release 1.0, so a SoC built for release 1.0 takes it
 as it is, with three differences: a read or write of 0x028 now returns OKAY
-where release 1.0 returned SLVERR, ``ID`` still reads 0x0FE10100, so software
-cannot tell the releases apart by ``ID``, and two scan chains are longer
-(below). ``RR`` is the release 1.1 run of ``runs/release-1.1.rst``, which
+where release 1.0 returned SLVERR, ``ID`` reads 0x0FE10101 in place of
+0x0FE10100 (its minor release field, so software can tell the releases
+apart), and two scan chains are longer (below). ``RR`` is the release 1.1 run of ``runs/release-1.1.rst``, which
 rebuilt release 1.0 from the same commit and made the change on it.
 
 Clocks
@@ -163,25 +163,22 @@ VSS        2.04%, 14.3 mV    0.41%, 2.8 mV      ``g_tile[9]``'s pin at (939.70, 
 Together the two levels use 2.48% (VDD) and 2.45% (VSS) of the 3% on each
 rail.
 
-The tile's figures are its sign-off's. The top's come from the sign-off
-command's power and drop checks run on the rebuilt release 1.0 top with each
-SRAM at its own Liberty view's power (``make power_standin STANDIN_NAME=ofe_top``
-on commit 9492aef, whose layout equals release 1.0's). Sign-off itself stops
-those two checks on the specification's setting of no added SRAM power, so the
-run adds 0.001 mW to each of the 36 SRAM instances, 0.036 mW in all
-(``signoff/pending``). The analysis draws each tile's whole current at one
-node, the tile's centre, which is where the top's figure is worst; the top's
-own cells read at most 0.91%.
+The tile's figures are its sign-off's, and the top's are the sign-off
+command's power and drop checks on the released top in the release 1.1 run
+(``runs/release-1.1.rst``), with each SRAM at its own Liberty view's power. The
+changed top of release 1.1 reads the same drop. The analysis draws each tile's
+whole current at one node, the tile's centre, which is where the top's figure
+is worst; the top's own cells read at most 0.91%.
 
 Power at the workload (the top-level testbench's workload run, simulated on the
 final netlists with their parasitics at the typical corner), from the same run:
-498.5 mW in all, of which 28.26 mW in each tile by the tile's own run and about
-4.1 mW in each SRAM by the kit's typical view. The SRAMs' share rests on that
-view, so the total is an estimate. Release 1.0's record gave 612.4 mW and a
-drop of 2.15% (VDD) and 2.05% (VSS), because its limits added the
-specification's estimates of 4 mW for each 256 x 256 macro and 1.5 mW for each
-256 x 64 macro on top of the views' own power, 114 mW in all, and so counted
-the SRAMs twice.
+498.4 mW in all for release 1.0's top and 498.6 mW for release 1.1's, of which
+28.26 mW in each tile by the tile's own run and about 4.1 mW in each SRAM by
+the kit's typical view. The SRAMs' share rests on that view, so the total is
+an estimate. Release 1.0's own record gave 612.4 mW and a drop of 2.15% (VDD)
+and 2.05% (VSS), because its limits added the specification's estimates of
+4 mW for each 256 x 256 macro and 1.5 mW for each 256 x 64 macro on top of the
+views' own power, 114 mW in all, and so counted the SRAMs twice.
 
 Pins
 ----

@@ -974,6 +974,24 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # Repair
 
+# Give the crossings into new registers the released margin at sign-off
+# Sign-off reads hold on paths between the clk_core and clk_cfg trees 14 to 15 ps below the flow,
+# against the 9.9 ps of the port inputs that set ECO_HOLD_MARGIN, because the two trees share no
+# clock path to credit. The capture pins of such new registers take CHANGE_CROSSING_HOLD_UNCERTAINTY
+# in place of the constraints' hold uncertainty, so that repair leaves them about 5 ps at sign-off.
+set crossings 0
+dict for {name clock} $new_registers {
+  set data [sta::find_pin "$name/D"]
+  foreach other [get_clocks *] {
+    if {[get_name $other] ne $clock && [llength [find_timing_paths -from $other -to $data -path_delay min]]} {
+      set_clock_uncertainty -hold $::env(CHANGE_CROSSING_HOLD_UNCERTAINTY) [sta::find_pin "$name/CLK"]
+      incr crossings
+      break
+    }
+  }
+}
+note "hold: $crossings new registers capture from the other clock, at $::env(CHANGE_CROSSING_HOLD_UNCERTAINTY) ps of hold uncertainty"
+
 # Repair what is left with the delay cells for hold, every original cell held where it stands, and
 # pad hold only where it misses the margin. The fillers come out first, so that repair finds room.
 set_dont_use $::env(DONT_USE)

@@ -40,5 +40,9 @@ CHANGE_HOOKS = $(PNR_CHANGE_HOOKS)
 # The change stage reads the edit list that the Makefile names
 export CHANGE_EDITS
 
+# Hold uncertainty at the new registers that capture from the other clock: the constraints' 8 ps and
+# 6 ps more, the excess of sign-off's 14 to 15 ps gap on those paths over the ports' 9.9 ps
+export CHANGE_CROSSING_HOLD_UNCERTAINTY = 14
+
 # Committed views of the changed top, beside those of release 1.0
 VIEW_COPY = views/ofe_top_eco
