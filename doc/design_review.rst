@@ -366,35 +366,40 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
        different points (the reset pin and the synchronised reset), and
        disagree for a DONE just after the release.
      - fault
-     - The interface keeps only the rule at the register block's synchronised
-       reset. A rule in port terms (edges after ``rst_cfg_n`` rises) is not
-       given.
-     - cfg_reset_job and job_cycles: a configuration reset in mid-job, the
-       count after a job that runs through it, and an access in the first
-       cycle after the reset. A sweep of the release across the DONE edge is
-       not made.
-     - cfg_reset_job and job_cycles pass; the sweep is open
+     - The interface keeps the rule at the register block's synchronised
+       reset and states it in port terms: with ``F`` the first ``clk_cfg``
+       edge that sees ``rst_cfg_n`` high, a DONE taken on ``F`` or the edge
+       after it is lost, and one taken later is set with its count.
+     - cfg_reset_job: the release of ``rst_cfg_n`` swept one ``clk_core``
+       cycle at a time from ``F = D - 6`` to ``F = D``, each point checked
+       against the rule; job_cycles: an access in the first cycle after the
+       reset.
+     - cfg_reset_job passes: DONE and its count set up to ``F = D - 4``, lost
+       from ``F = D - 2``, from zero and random registers
    * - J-3
      - A core reset that meets DONE has no stated outcome, and whether ABORTED
        is set beside DONE is open.
      - fault
-     - None in the interface: its text covers a DONE raised before the core's
-       logic reset and a job that the reset ends, not the edges between.
-     - job_cycles: a core reset placed at several phases around the last
-       beat; the bench takes DONE with or without ABORTED and checks
-       ``JOB_CYCLES`` against the job when DONE is set and against the job
-       before when it is not.
-     - core_reset_job passes; with the reset 0.3 cycles after the last beat
-       DONE and ABORTED are both set and the count is the job's (11,063 and
-       11,064). The interface does not yet state this. Open
+     - The interface (section Resets) gives the outcome by the first
+       ``clk_core`` edge ``R`` that sees ``rst_core_n`` low: up to ``L - 1``
+       ABORTED alone and the count kept, from ``L`` to ``D - 2`` DONE and
+       ABORTED with the job's count, from ``D - 1`` DONE alone.
+     - core_reset_job: the fall of ``rst_core_n`` swept one ``clk_core`` cycle
+       at a time from ``L - 2`` to ``D``, with the last beat on each
+       ``clk_cfg`` phase, EVENTS, ``irq`` and ``JOB_CYCLES`` checked at each
+       point.
+     - core_reset_job passes: all 13 points give the stated outcome, from zero
+       and random registers
    * - J-4
      - ``ID`` keeps 0x0FE10100 in release 1.1, so a driver finds
        ``JOB_CYCLES`` only by its response.
      - fault
-     - Not changed: ``ID`` holds the block identifier, and its fields are not
-       defined as a release number. Open.
-     - registers: ``ID`` read after each reset.
-     - open
+     - ``ID`` has fields: block 0x0FE1, major and minor release. Release 1.0
+       reads 0x0FE10100 and release 1.1 0x0FE10101 (``eco/rtl.patch``), which
+       the change stage takes as part of the read data's cone.
+     - registers, core_reset_job, cfg_reset_job: ``ID`` in the first access
+       after power-up and after each reset alone.
+     - the three runs pass
    * - J-5
      - The count's endpoints are given first by internal edges, and "cycles
        from S to D" reads two ways.
@@ -439,10 +444,9 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
      - The interface now states that such a write changes nothing and the
        register takes the new count. The response is the one that the
        register table implies for a listed read-only register.
-     - job_cycles: writes of all ones to 0x028 with every strobe pattern,
-       then reads.
-     - job_cycles passes (writes of all ones, their complement and zeros;
-       strobe patterns are not swept)
+     - job_cycles: writes of all ones, their complement and zeros to 0x028,
+       and writes with each of the 16 strobe patterns, then reads.
+     - job_cycles passes
    * - J-10
      - The plan gives ``ofe_job_timer`` a clock but no reset, connections or
        timing of its 32-bit path into ``clk_cfg``.
@@ -458,9 +462,9 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
      - ambiguity
      - The plan states one 32-bit counter, complete from the cycle after DONE
        and held until the next START.
-     - Sign-off timing of the changed top (the increment meets one cycle).
-       Jobs that end on a carry into the upper half are not run.
-     - release 1.1 run: setup met at every corner; the carry test is open
+     - Sign-off timing of the changed top (the increment meets one cycle);
+       saturation: jobs that end at 0x00010000, 0x00010001 and 0x01000000.
+     - saturation passes; release 1.1 run: setup met at every corner
    * - J-12
      - The plan does not say how release 1.1 enters the released design.
      - remark

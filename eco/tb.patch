@@ -52,14 +52,17 @@ diff -ruN a/tb/ofe_job_cycles_tb.sv b/tb/ofe_job_cycles_tb.sv
 diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 --- a/tb/ofe_tb.sv
 +++ b/tb/ofe_tb.sv
-@@ -25,6 +25,7 @@
+@@ -25,8 +25,9 @@
    localparam logic [11:0] REG_TAU_THETA = 12'h01C;
    localparam logic [11:0] REG_THETA = 12'h020;
    localparam logic [11:0] REG_LAMBDA_THETA = 12'h024;
 +  localparam logic [11:0] REG_JOB_CYCLES = 12'h028;
  
-   localparam logic [31:0] ID_VALUE = 32'h0FE1_0100;
+-  localparam logic [31:0] ID_VALUE = 32'h0FE1_0100;
++  localparam logic [31:0] ID_VALUE = 32'h0FE1_0101;
  
+   // Register fields
+   localparam logic [31:0] START = 32'h1;
 @@ -47,6 +48,9 @@
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
@@ -124,6 +127,15 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    job_cycles_expected = '0;
      $display("ofe_tb: configuration reset asserted at cycle %0d + %0.2f, clk_cfg phase %0d", core_cycle,
               fraction, phase);
+   endtask
+@@ -966,7 +1004,7 @@
+     core_tick();
+     rst_core_n = 1'b1;
+     rst_cfg_n = 1'b1;
+-    cfg_tick(4);
++    expect_read_first(REG_ID, ID_VALUE, cfg_cycle + 3, "first access after power-up");
+     wait_status(CORE_RESET, 0, 200, "power-up");
+     $display("ofe_tb: powered up at cycle %0d", core_cycle);
    endtask
 @@ -980,6 +1018,31 @@
    int job_load_end = 0;
@@ -240,7 +252,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      reg_read(REG_EVENTS, events);
      if (taken == ((events & EVENT_START_REFUSED) != 0))
        fail($sformatf("START after a reset: BUSY %0d and START_REFUSED %0d", taken,
-@@ -1171,6 +1254,33 @@
+@@ -1171,6 +1254,68 @@
      $display("ofe_tb: START in the first clk_cfg cycle after the reset was %s", taken ? "taken" : "refused");
    endtask
  
@@ -254,27 +266,62 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    npu_stop_at = FLOW_BEATS;
 +  endtask
 +
-+  // Read JOB_CYCLES as the first access after a reset, taken on the given clk_cfg edge
-+  task automatic expect_job_cycles_first(input int taken_edge_expected, input string what);
-+    logic [31:0] data;
++  // Read a register at once and give the clk_cfg edge that performs the read
++  task automatic read_now(input logic [11:0] address, input string what, output logic [31:0] data,
++                          output int performed_edge);
 +    logic [1:0] response;
 +    int taken_edge;
 +    bit aborted;
-+    axi_read_at(REG_JOB_CYCLES, 0, data, response, taken_edge, aborted);
++    axi_read_at(address, 0, data, response, taken_edge, aborted);
 +    if (aborted || response !== OKAY)
-+      fail($sformatf("%s: the read of JOB_CYCLES answered %b", what, response));
-+    else if (data !== job_cycles_expected)
-+      fail($sformatf("%s: JOB_CYCLES reads %0d (0x%08h), expected %0d (0x%08h)", what, data, data,
-+                     job_cycles_expected, job_cycles_expected));
-+    if (taken_edge != taken_edge_expected)
-+      fail($sformatf("%s: the read of JOB_CYCLES was taken on clk_cfg edge %0d, expected %0d", what, taken_edge,
-+                     taken_edge_expected));
++      fail($sformatf("%s: the read of %s answered %b", what, register_name(address), response));
++    performed_edge = taken_edge + 1;
 +  endtask
++
++  // Read a register as the first access after a reset, taken on the given clk_cfg edge
++  task automatic expect_read_first(input logic [11:0] address, input logic [31:0] expected,
++                                   input int taken_edge_expected, input string what);
++    logic [31:0] data;
++    int performed_edge;
++    read_now(address, what, data, performed_edge);
++    if (data !== expected)
++      fail($sformatf("%s: %s reads %0d (0x%08h), expected %0d (0x%08h)", what, register_name(address), data,
++                     data, expected, expected));
++    if (performed_edge - 1 != taken_edge_expected)
++      fail($sformatf("%s: the read of %s was taken on clk_cfg edge %0d, expected %0d", what,
++                     register_name(address), performed_edge - 1, taken_edge_expected));
++  endtask
++
++  task automatic expect_job_cycles_first(input int taken_edge_expected, input string what);
++    expect_read_first(REG_JOB_CYCLES, job_cycles_expected, taken_edge_expected, what);
++  endtask
++
++  // Wait until 0.4 of a clk_core cycle after the edge before the given one, so that a reset pin changed
++  // there is first seen on the given edge
++  task automatic wait_ahead_of_edge(input int edge_number, input string what);
++    if (core_cycle > edge_number - 2)
++      abort($sformatf("%s: clk_core edge %0d planned at cycle %0d", what, edge_number, core_cycle));
++    while (core_cycle < edge_number - 2)
++      core_tick();
++    @(posedge clk_core);
++    #(period_ns * 0.4);
++  endtask
++
++  // An edge number relative to another, for messages
++  function automatic string relative(input int offset);
++    return offset < 0 ? $sformatf("- %0d", -offset) : $sformatf("+ %0d", offset);
++  endfunction
++
++  // The clk_cfg edge that takes DONE, the first at least three clk_core cycles after the last flow beat.
++  // clk_cfg edges are the odd clk_core edges.
++  function automatic int done_edge_after(input int last_edge);
++    return (last_edge + 3) % 2 == 1 ? last_edge + 3 : last_edge + 4;
++  endfunction
 +
    task automatic wait_isp_taken(input int count);
      while (isp_taken < count)
        @(posedge clk_core);
-@@ -1216,6 +1326,7 @@
+@@ -1216,6 +1361,7 @@
      for (int index = 0; index < RW_COUNT; index++)
        reg_expect(RW_REGISTERS[index], register_reset(RW_REGISTERS[index]), what);
      reg_expect(REG_EVENTS, 0, what);
@@ -282,7 +329,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1315,7 +1426,7 @@
+@@ -1315,7 +1461,7 @@
  
      // Unmapped addresses, and low address bits on a write
      for (int index = 0; index < 6; index++) begin
@@ -291,7 +338,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
                  : index == 4 ? 12'h800 : 12'hFFF;
        reg_read_response(address, data, SLVERR);
        if (data !== 0)
-@@ -1326,8 +1437,10 @@
+@@ -1326,8 +1472,10 @@
      reg_expect(REG_WARPS, 9, "WARPS written with low address bits set");
      reg_write(REG_ID, 0);
      reg_write(REG_STATUS, 32'hFFFF_FFFE);
@@ -302,7 +349,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      for (int index = 0; index < RW_COUNT; index++) begin
        address = RW_REGISTERS[index];
        reg_write(address, register_reset(address));
-@@ -1429,6 +1542,7 @@
+@@ -1429,6 +1577,7 @@
      write_start(1'b0, taken, write_edge);
      if (!taken)
        fail("STATUS read in the cycle after START does not show BUSY");
@@ -310,7 +357,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      job_count++;
      $display("ofe_tb: job %0d (case %s) started at cycle %0d", job_count, case_name[0], core_cycle);
      for (int attempt = 0; attempt < 2; attempt++) begin
-@@ -1745,6 +1859,7 @@
+@@ -1745,6 +1894,7 @@
  
      cfg_align();
      planned_edge = cfg_cycle + 3;
@@ -318,7 +365,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      fork
        axi_write_at(REG_CONTROL, START, 4'hF, planned_edge, planned_edge, response, performed_edge, aborted);
        begin
-@@ -1780,7 +1895,9 @@
+@@ -1780,7 +1930,9 @@
      write_start(1'b0, taken, write_edge);
      if (taken)
        fail($sformatf("%s: START taken during the core reset", what));
@@ -328,73 +375,249 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      expect_events(EVENT_ABORTED | EVENT_START_REFUSED, what);
      wait_status(CORE_RESET | BUSY, 0, 200, what);
      expect_isp_idle(200, what);
-@@ -1848,6 +1965,44 @@
+@@ -1848,12 +2000,117 @@
               phase, first_reset);
    endtask
  
-+  // Let the NPU take the last flow beat on a clk_core edge of the given phase and assert a core reset 0.3
-+  // cycles later. The core has raised DONE before the reset reaches it and holds the event through the reset,
-+  // so DONE and the job's count still arrive. ABORTED may come as well: the register block still shows BUSY
-+  // when it first sees the reset.
-+  task automatic done_before_core_reset(input int slot, input int phase);
-+    logic [31:0] events;
++  // Hold the last flow beat, let the NPU take it on a planned clk_core edge L of the given phase and assert
++  // a core reset first seen on edge R = L + offset. D, the clk_cfg edge that takes DONE, follows from L. R up
++  // to L - 1 ends the job with ABORTED alone, R from L to D - 2 gives DONE and ABORTED, and a later R gives
++  // DONE alone. The count is the job's when DONE is set and the one before otherwise.
++  task automatic core_reset_against_done(input int slot, input int phase, input int offset, input int hold,
++                                         output logic [31:0] events);
++    logic [31:0] expected_events;
 +    int last_edge;
++    int reset_edge;
++    int done_edge;
 +    string what;
++    string which;
 +
-+    what = $sformatf("core reset after the last flow beat on clk_cfg phase %0d", phase);
 +    npu_stop_at = FLOW_BEATS - 1;
 +    job_start(slot);
 +    isp_queue_job(slot);
-+    wait_npu_received(FLOW_BEATS - 1, 40000, what);
-+    core_tick(20);
++    wait_npu_received(FLOW_BEATS - 1, 40000, "flow up to the held beat");
++    core_tick(hold);
 +    if (npu_valid !== 1'b1 || npu_last !== 1'b1)
-+      abort($sformatf("%s: the last flow beat is not on offer", what));
-+    last_edge = 2 * (cfg_cycle + 3) - 1 + phase;
-+    release_last_beat(last_edge);
-+    assert_core_reset(phase, 0.3);
-+    release_core_reset(6, 0.5);
++      abort("the last flow beat is not on offer");
++
++    // Plan L and R
++    cfg_align();
++    last_edge = 2 * (cfg_cycle + 4) - 1 + phase;
++    irq_rise_cfg_edge = -1;
++    fork
++      release_last_beat(last_edge);
++      begin
++        wait_ahead_of_edge(last_edge + offset, "core reset against DONE");
++        rst_core_n = 1'b0;
++        reset_edge = core_cycle + 1;
++      end
++    join
++    release_core_reset(6, 0.6);
++    expect_read_first(REG_ID, ID_VALUE, cfg_cycle + 1, "first access after a core reset against DONE");
++
++    // Outcome by R, L and D as the ports show them
 +    if (npu_received != FLOW_BEATS || npu_beat_cycle != last_edge)
-+      fail($sformatf("%s: %0d flow beats, the last taken on clk_core edge %0d, planned for %0d", what,
++      fail($sformatf("core reset against DONE: %0d flow beats, the last taken on clk_core edge %0d, planned for %0d",
 +                     npu_received, npu_beat_cycle, last_edge));
-+    job_cycles_expected = job_cycles_at_ports();
-+    expect_job_cycles_first(cfg_cycle + 1, {what, ", first access after the reset"});
-+    reg_read(REG_EVENTS, events);
-+    if ((events & ~EVENT_ABORTED) !== EVENT_DONE)
-+      fail($sformatf("%s: EVENTS 0x%02h, expected DONE, with or without ABORTED", what, events));
++    last_edge = npu_beat_cycle;
++    done_edge = done_edge_after(last_edge);
++    if (reset_edge <= last_edge - 1) begin
++      expected_events = EVENT_ABORTED;
++    end else begin
++      expected_events = reset_edge <= done_edge - 2 ? EVENT_DONE | EVENT_ABORTED : EVENT_DONE;
++      job_cycles_expected = job_cycles_at_ports();
++    end
++    what = $sformatf("core reset at R = L %s, D = L %s", relative(reset_edge - last_edge),
++                     relative(done_edge - last_edge));
++
 +    wait_status(CORE_RESET | BUSY, 0, 200, what);
++    reg_read(REG_EVENTS, events);
++    if (events !== expected_events)
++      fail($sformatf("%s: EVENTS 0x%02h, expected 0x%02h", what, events, expected_events));
 +    expect_job_cycles(what);
++    if ((events & EVENT_DONE) != 0 && 2 * (irq_rise_cfg_edge - 1) - 1 != done_edge)
++      fail($sformatf("%s: DONE taken on clk_core edge L %s", what, relative(2 * (irq_rise_cfg_edge - 1) - 1 - last_edge)));
 +    expect_isp_idle(64, what);
 +    clear_events();
 +    npu_armed = 1'b0;
-+    $display("ofe_tb: %s: DONE %s ABORTED, JOB_CYCLES %0d", what, (events & EVENT_ABORTED) != 0 ? "with" : "without",
-+             job_cycles_expected);
++    which = (events & EVENT_DONE) != 0 ? "the job's count" : "kept from the job before";
++    $display("ofe_tb: %s: DONE %0d ABORTED %0d, JOB_CYCLES %0d, %s", what, (events & EVENT_DONE) != 0,
++             (events & EVENT_ABORTED) != 0, job_cycles_expected, which);
++  endtask
++
++  // Sweep R one clk_core cycle at a time from D down to L - 2, with L on the given clk_cfg phase. Each job
++  // holds its last beat for its own number of cycles, so that a count kept from the job before shows.
++  task automatic sweep_core_reset_against_done(input int slot, input int phase);
++    logic [31:0] events;
++    int aborted_alone;
++    int both;
++    int done_alone;
++    int last_offset;
++
++    aborted_alone = 0;
++    both = 0;
++    done_alone = 0;
++
++    // D - L, with clk_core edge 1 on phase 0
++    last_offset = done_edge_after(1 + phase) - 1 - phase;
++    for (int offset = last_offset; offset >= -2; offset--) begin
++      core_reset_against_done(slot, phase, offset, 20 + 5 * (offset + 2) + phase, events);
++      if (events === EVENT_ABORTED)
++        aborted_alone++;
++      else if (events === (EVENT_DONE | EVENT_ABORTED))
++        both++;
++      else if (events === EVENT_DONE)
++        done_alone++;
++    end
++    if (aborted_alone == 0 || both == 0 || done_alone == 0)
++      fail($sformatf("phase %0d: the core reset sweep saw ABORTED alone %0d times, both %0d and DONE alone %0d",
++                     phase, aborted_alone, both, done_alone));
++    $display("ofe_tb: core reset against DONE with L on clk_cfg phase %0d: ABORTED alone %0d, both %0d, DONE alone %0d",
++             phase, aborted_alone, both, done_alone);
 +  endtask
 +
    task automatic test_core_reset_job();
      bit taken;
      int write_edge;
-@@ -1855,6 +2010,9 @@
+ 
      load_case(0, "short");
      load_case(1, "workload_w1");
- 
-+    // A whole job first, so that the aborted jobs have a count to keep
-+    run_job(0);
++    load_case(2, "workload_w1_i0");
 +
++    // Core resets against the end of a job on both phases, which also leave the aborted jobs below a count to
++    // keep
++    reg_write(REG_IRQ_ENABLE, EVENT_DONE);
++    sweep_core_reset_against_done(2, 0);
++    sweep_core_reset_against_done(2, 1);
++    reg_write(REG_IRQ_ENABLE, 0);
+ 
      // During the warp pass, after one START
      job_start(0);
-     isp_queue_job(0);
-@@ -1906,6 +2064,10 @@
-     npu_expect(0, FLOW_BEATS);
-     isp_queue_job(0);
-     job_finish(0, 0, 1'b0, 100000);
-+
-+    // A core reset right after the last flow beat, on both phases
-+    done_before_core_reset(0, 0);
-+    done_before_core_reset(0, 1);
-   endtask
- 
+@@ -2037,6 +2294,111 @@
+   // Test: configuration reset during jobs
    //--------------------------------------------------------------------------
-@@ -2066,6 +2228,7 @@
+ 
++  // Hold the last flow beat, let the NPU take it on a planned clk_core edge L, and release a configuration
++  // reset so that the clk_core edge rise_offset from D, the clk_cfg edge that takes DONE, is the first to see
++  // rst_cfg_n high. With F the first clk_cfg edge at or after it, DONE and its count are lost when D is at
++  // most the clk_cfg edge after F, and set when D is later. Every read returns the value before the edge that
++  // performs it, so a read performed on D or earlier shows neither.
++  task automatic cfg_release_against_done(input int slot, input int rise_offset, input int hold,
++                                          output bit done_set);
++    logic [31:0] events;
++    logic [31:0] cycles;
++    logic [31:0] count;
++    int last_edge;
++    int done_edge;
++    int rise_edge;
++    int first_edge;
++    int performed_edge;
++    bit lost;
++    string what;
++
++    npu_stop_at = FLOW_BEATS - 1;
++    job_start(slot);
++    isp_queue_job(slot);
++    wait_npu_received(FLOW_BEATS - 1, 40000, "flow up to the held beat");
++    core_tick(hold);
++    if (npu_valid !== 1'b1 || npu_last !== 1'b1)
++      abort("the last flow beat is not on offer");
++
++    // Plan L, hold the reset for six clk_cfg cycles up to the planned release, and read EVENTS in the first
++    // access after it
++    cfg_align();
++    last_edge = 2 * (cfg_cycle + 12) - 1;
++    rise_edge = done_edge_after(last_edge) + rise_offset;
++    fork
++      release_last_beat(last_edge);
++      begin
++        wait_ahead_of_edge(rise_edge - 12, "configuration reset against DONE");
++        rst_cfg_n = 1'b0;
++        axi_master_reset();
++        job_cycles_expected = '0;
++        wait_ahead_of_edge(rise_edge, "release of the configuration reset against DONE");
++        rst_cfg_n = 1'b1;
++        rise_edge = core_cycle + 1;
++        read_now(REG_EVENTS, "first access after a configuration reset against DONE", events, performed_edge);
++      end
++    join
++
++    // Outcome by F, L and D as the ports show them
++    first_edge = rise_edge % 2 == 1 ? rise_edge : rise_edge + 1;
++    done_edge = done_edge_after(last_edge);
++    what = $sformatf("configuration reset released for F = D %s", relative(first_edge - done_edge));
++    if (performed_edge - 1 != (first_edge + 1) / 2 + 2)
++      fail($sformatf("%s: the first read was taken on clk_cfg edge %0d, expected %0d", what, performed_edge - 1,
++                     (first_edge + 1) / 2 + 2));
++    if (npu_received != FLOW_BEATS || npu_beat_cycle != last_edge)
++      fail($sformatf("%s: %0d flow beats, the last taken on clk_core edge %0d, planned for %0d", what,
++                     npu_received, npu_beat_cycle, last_edge));
++    last_edge = npu_beat_cycle;
++    done_edge = done_edge_after(last_edge);
++    lost = done_edge <= first_edge + 2;
++    count = job_cycles_at_ports();
++    for (int index = 0; index < 4; index++) begin
++      if (index == 1 || index == 3)
++        read_now(REG_JOB_CYCLES, what, cycles, performed_edge);
++      else if (index == 2)
++        read_now(REG_EVENTS, what, events, performed_edge);
++      if (index % 2 == 0 && events !== (!lost && 2 * performed_edge - 1 > done_edge ? EVENT_DONE : 0))
++        fail($sformatf("%s: EVENTS 0x%02h read on clk_core edge D %s", what, events,
++                       relative(2 * performed_edge - 1 - done_edge)));
++      if (index % 2 == 1 && cycles !== (!lost && 2 * performed_edge - 1 > done_edge ? count : 0))
++        fail($sformatf("%s: JOB_CYCLES %0d read on clk_core edge D %s, the job's count is %0d", what, cycles,
++                       relative(2 * performed_edge - 1 - done_edge), count));
++      if (index == 1)
++        wait_status(BUSY, 0, 200, what);
++    end
++    done_set = events === EVENT_DONE;
++    if (done_set)
++      job_cycles_expected = count;
++    clear_events();
++    npu_armed = 1'b0;
++    $display("ofe_tb: %s (rst_cfg_n first seen high on L %s, D = L %s): DONE %0d, JOB_CYCLES %0d", what,
++             relative(rise_edge - last_edge), relative(done_edge - last_edge), done_set, cycles);
++  endtask
++
++  // Sweep the release one clk_core cycle at a time, from F = D - 6 to F = D. DONE must be set for F up to
++  // D - 4 and lost from D - 2 on.
++  task automatic sweep_cfg_release_against_done(input int slot);
++    bit done_set;
++    int set_count;
++    int lost_count;
++
++    set_count = 0;
++    lost_count = 0;
++    for (int rise_offset = -7; rise_offset <= 0; rise_offset++) begin
++      cfg_release_against_done(slot, rise_offset, 20 + 5 * (rise_offset + 7), done_set);
++      if (done_set)
++        set_count++;
++      else
++        lost_count++;
++    end
++    if (set_count == 0 || lost_count == 0)
++      fail($sformatf("the configuration reset sweep set DONE %0d times and lost it %0d times", set_count,
++                     lost_count));
++    $display("ofe_tb: configuration reset released against DONE: set %0d times, lost %0d times", set_count,
++             lost_count);
++  endtask
++
+   task automatic test_cfg_reset_job();
+     bit taken;
+     int write_edge;
+@@ -2045,6 +2407,7 @@
+ 
+     load_case(0, "short");
+     load_case(1, "ties");
++    load_case(2, "workload_w1_i0");
+ 
+     // Reset in the output after two STARTs, then across DONE
+     job_start(1);
+@@ -2063,9 +2426,11 @@
+     wait_npu_received(FLOW_BEATS, 40000, "output in the configuration reset");
+     core_tick(300);
+     release_cfg_reset(4, 0.35);
++    expect_read_first(REG_ID, ID_VALUE, cfg_cycle + 3, "first access after a configuration reset that covered DONE");
      reg_read(REG_EVENTS, events);
      if (events !== 0)
        fail($sformatf("EVENTS 0x%02h after a configuration reset that covered DONE", events));
@@ -402,7 +625,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      wait_status(BUSY, 0, 100, "job ended in a configuration reset");
      npu_armed = 1'b0;
      $display("ofe_tb: job %0d ended inside a configuration reset", job_count);
-@@ -2073,6 +2236,18 @@
+@@ -2073,6 +2438,18 @@
      // The next job raises its own DONE only after its own last beat
      run_job(0);
  
@@ -421,7 +644,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      // Reset right after START on both phases. The job either runs or never starts.
      for (int phase = 0; phase < 2; phase++) begin
        program_case(0);
-@@ -2080,9 +2255,16 @@
+@@ -2080,9 +2457,16 @@
        npu_expect(0, FLOW_BEATS);
        start_against_reset(1'b0, phase);
        release_cfg_reset(4, 0.5);
@@ -438,10 +661,16 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
          job_count++;
          $display("ofe_tb: job %0d kept its START through the configuration reset", job_count);
        end else begin
-@@ -2096,6 +2278,178 @@
-   endtask
- 
-   //--------------------------------------------------------------------------
+@@ -2093,6 +2477,192 @@
+       isp_queue_job(0);
+       job_finish(0, 0, 1'b0, 100000);
+     end
++
++    // Release against DONE
++    sweep_cfg_release_against_done(2);
++  endtask
++
++  //--------------------------------------------------------------------------
 +  // Test: JOB_CYCLES
 +  //--------------------------------------------------------------------------
 +
@@ -451,11 +680,15 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +
 +    reg_write(REG_LAMBDA_THETA, 32'h0000_5A3C);
 +    for (int low = 0; low < 4; low++)
-+      expect_job_cycles($sformatf("%s, read at 0x%03h", what, REG_JOB_CYCLES + low));
-+    reg_write(REG_JOB_CYCLES, 32'hFFFF_FFFF);
-+    expect_job_cycles({what, ", after writing all ones"});
-+    reg_write(REG_JOB_CYCLES, ~job_cycles_expected);
-+    expect_job_cycles({what, ", after writing the complement"});
++      reg_expect(REG_JOB_CYCLES + low, job_cycles_expected, $sformatf("%s, read at 0x%03h", what, REG_JOB_CYCLES + low));
++
++    // Every strobe pattern, with all ones and with the complement of the count
++    for (int strobe = 0; strobe < 16; strobe++) begin
++      reg_write_strobe(REG_JOB_CYCLES, 32'hFFFF_FFFF, 4'(strobe), OKAY);
++      expect_job_cycles($sformatf("%s, after writing all ones with WSTRB %04b", what, 4'(strobe)));
++      reg_write_strobe(REG_JOB_CYCLES, ~job_cycles_expected, 4'(strobe), OKAY);
++      expect_job_cycles($sformatf("%s, after writing the complement with WSTRB %04b", what, 4'(strobe)));
++    end
 +    reg_write_strobe(REG_JOB_CYCLES, 32'h0, 4'b0001, OKAY);
 +    reg_write_strobe(REG_JOB_CYCLES + 3, 32'h0, 4'hF, OKAY);
 +    expect_job_cycles({what, ", after writing zeros"});
@@ -470,7 +703,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    expect_job_cycles({what, ", after a write to LAMBDA_THETA"});
 +    reg_write(REG_LAMBDA_THETA, register_reset(REG_LAMBDA_THETA));
 +    reg_expect(REG_STATUS, 0, what);
-+    $display("ofe_tb: JOB_CYCLES %s: %0d, unchanged by writes", what, job_cycles_expected);
++    $display("ofe_tb: JOB_CYCLES %s: %0d, unchanged by writes with every strobe pattern", what, job_cycles_expected);
 +  endtask
 +
 +  // Start a job, hold its last flow beat, let the NPU take it on a planned clk_core edge of the given phase,
@@ -486,6 +719,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    bit aborted;
 +    int base;
 +    int last_edge;
++    string which;
 +
 +    previous = job_cycles_expected;
 +    npu_stop_at = FLOW_BEATS - 1;
@@ -523,8 +757,9 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    else if (offset_from_done > 0 && data !== job_cycles_expected)
 +      fail($sformatf("phase %0d: JOB_CYCLES read %0d clk_cfg edges after the DONE edge gives %0d, expected %0d of the job that ended",
 +                     phase, offset_from_done, data, job_cycles_expected));
++    which = new_count ? "of the job that ended" : "before";
 +    $display("ofe_tb: phase %0d: JOB_CYCLES read %0d clk_cfg edges after the DONE edge gives %0d, the count %s", phase,
-+             offset_from_done, data, new_count ? "of the job that ended" : "before");
++             offset_from_done, data, which);
 +  endtask
 +
 +  // JOB_CYCLES changes on the clk_cfg edge that sets DONE: a read performed on it gives the count before, a read
@@ -581,9 +816,9 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +             count_preset_edge);
 +  endtask
 +
-+  // A job whose count ends `beyond` counts past 2^32 - 1, from a preset 300 below it while the last flow beat is
-+  // held, or a job that counts from its START
-+  task automatic saturation_job(input int slot, input bit preset, input int beyond);
++  // A job whose unsaturated count ends at final_count, from a preset 300 below that (or below 2^32 - 1) while
++  // the last flow beat is held, or a job that counts from its START
++  task automatic preset_job(input int slot, input bit preset, input longint final_count);
 +    longint last_edge;
 +    npu_stop_at = FLOW_BEATS - 1;
 +    job_start(slot);
@@ -591,43 +826,46 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
 +    wait_npu_received(FLOW_BEATS - 1, 40000, "flow up to the held beat");
 +    core_tick(20);
 +    if (preset) begin
-+      preset_count(32'hFFFF_FFFF - 300);
-+      last_edge = longint'(32'hFFFF_FFFF) + beyond - count_preset_seen - 1 + count_preset_edge;
++      preset_count(final_count > longint'(32'hFFFF_FFFF) ? 32'hFFFF_FFFF - 300 : 32'(final_count - 300));
++      last_edge = final_count - count_preset_seen - 1 + count_preset_edge;
 +      release_last_beat(int'(last_edge));
 +    end else begin
 +      npu_stop_at = FLOW_BEATS;
 +    end
 +    job_finish(slot, 0, 1'b0, 4000);
 +    if (preset)
-+      $display("ofe_tb: job %0d ended %0d counts past 2^32 - 1: JOB_CYCLES 0x%08h", job_count, beyond,
++      $display("ofe_tb: job %0d counted up to 0x%09h: JOB_CYCLES 0x%08h", job_count, final_count,
 +               job_cycles_expected);
 +  endtask
 +
 +  task automatic test_saturation();
 +    load_case(0, "workload_w1_i0");
-+    saturation_job(0, 1'b1, 400);
-+    saturation_job(0, 1'b0, 0);
-+    saturation_job(0, 1'b1, -1);
-+    saturation_job(0, 1'b1, 0);
-+    saturation_job(0, 1'b1, 1);
-+    saturation_job(0, 1'b0, 0);
-+  endtask
++    preset_job(0, 1'b1, 64'h1_0000_0000 + 399);
++    preset_job(0, 1'b0, 0);
++    preset_job(0, 1'b1, 64'h0_FFFF_FFFE);
++    preset_job(0, 1'b1, 64'h0_FFFF_FFFF);
++    preset_job(0, 1'b1, 64'h1_0000_0000);
++    preset_job(0, 1'b0, 0);
 +
-+  //--------------------------------------------------------------------------
-   // Main
-   //--------------------------------------------------------------------------
++    // Carries into the upper half and out of bit 23
++    preset_job(0, 1'b1, 64'h0_0001_0000);
++    preset_job(0, 1'b1, 64'h0_0001_0001);
++    preset_job(0, 1'b1, 64'h0_0100_0000);
+   endtask
  
-@@ -2113,6 +2467,9 @@
+   //--------------------------------------------------------------------------
+@@ -2113,6 +2683,10 @@
        "registers", "cfg_reset_axi": watchdog_cycles = 30000;
        "core_reset_isp": watchdog_cycles = 40000;
        "edges": watchdog_cycles = 70000;
-+      "cfg_reset_job": watchdog_cycles = 120000;
-+      "core_reset_job", "saturation": watchdog_cycles = 150000;
++      "saturation": watchdog_cycles = 150000;
++      "cfg_reset_job": watchdog_cycles = 200000;
++      "core_reset_job": watchdog_cycles = 250000;
 +      "job_cycles": watchdog_cycles = 200000;
        default: watchdog_cycles = 90000;
      endcase
  
-@@ -2131,6 +2488,8 @@
+@@ -2131,6 +2705,8 @@
        "core_reset_job": test_core_reset_job();
        "cfg_reset_axi": test_cfg_reset_axi();
        "cfg_reset_job": test_cfg_reset_job();
