@@ -274,3 +274,14 @@ is repaired in the same stage. The tiles, macros, pins, outline, clock trunk
 and the M8 and M9 grid are not touched. The changed top has its own sign-off
 configuration, with the locked limits of ``ofe_top`` and a frozen table that
 starts from the released top's final layout.
+
+Two margins serve the change, since its cells sit in gaps of the released
+layout and its repair can only size and pad them. Synthesis builds the job
+counter's increment for 350 ps of the 694 ps clock (eight gates in place of
+fourteen), because a first build for the whole period missed setup by 400 ps
+once placed. Sign-off reads hold on paths between the ``clk_core`` and
+``clk_cfg`` trees 14 to 15 ps below the flow, against the 9.9 ps of the port
+inputs that set the stage's 15 ps hold margin, so new registers that capture
+from the other clock take 14 ps of hold uncertainty in the stage in place of
+the constraints' 8 ps. That keeps the released margin of about 5 ps at
+sign-off on the change's crossings.
