@@ -874,3 +874,15 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
        default: abort({"unknown test ", test_name});
      endcase
  
+diff -ruN a/tb/xcheck/ofe_xcheck_tb.sv b/tb/xcheck/ofe_xcheck_tb.sv
+--- a/tb/xcheck/ofe_xcheck_tb.sv
++++ b/tb/xcheck/ofe_xcheck_tb.sv
+@@ -22,7 +22,7 @@
+   localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+   localparam logic [11:0] REG_WARPS = 12'h014;
+   localparam logic [11:0] REG_ITERATIONS = 12'h018;
+-  localparam logic [31:0] ID_VALUE = 32'h0FE1_0100;
++  localparam logic [31:0] ID_VALUE = 32'h0FE1_0101;
+ 
+   // Ports
+   logic clk_core = 1'b0;

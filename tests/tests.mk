@@ -100,6 +100,7 @@ tile_bench:
 CHECK_TOP ?= build/ofe_top
 CHECK_RTL ?= rtl
 CHECK_NAME ?= $(notdir $(CHECK_TOP))
+CHECK_XCHECK_BENCH ?= tb/xcheck/ofe_xcheck_tb.sv
 CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
 FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=$(CHECK_TOP)/6_final.spef \
   FLAT_REPORT=build/checks/flat_timing_$(CHECK_NAME)_$$corner.rpt \
@@ -108,7 +109,7 @@ FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=buil
 .PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks checks_eco
 
 xcheck:
-	$(CHECK_SIM) scripts/checks/xcheck.sh --rtl-dir $(CHECK_RTL) --out build/checks/xcheck/$(CHECK_NAME)_rtl
+	$(CHECK_SIM) scripts/checks/xcheck.sh --rtl-dir $(CHECK_RTL) --bench $(CHECK_XCHECK_BENCH) --out build/checks/xcheck/$(CHECK_NAME)_rtl
 
 xcheck_netlist:
 	$(CHECK_SIM) scripts/checks/xcheck.sh --netlist build/ofe_top/1_synth.v --netlist build/ofe_tile/6_final.v
@@ -126,11 +127,12 @@ channel:
 	python3 scripts/checks/channel.py $(CHECK_TOP)/6_final.def --tile-lef views/ofe_tile.lef --tech-lef $(TECH_LEF) \
 	  --report build/checks/channel_$(CHECK_NAME).rpt
 
-# Run every project check on the changed top of release 1.1, with the patched RTL; the tile's
+# Run every project check on the changed top of release 1.1, with the patched RTL and X-check bench; the tile's
 # clock tree is the released tile's, checked by make checks
 checks_eco:
 	status=0; for check in xcheck clock_tree flat_timing scan_shift channel; do \
-	  $(MAKE) $$check CHECK_TOP=build/ofe_top_eco CHECK_RTL=build/eco/src/rtl || status=1; done; exit $$status
+	  $(MAKE) $$check CHECK_TOP=build/ofe_top_eco CHECK_RTL=build/eco/src/rtl \
+	    CHECK_XCHECK_BENCH=build/eco/src/tb/xcheck/ofe_xcheck_tb.sv || status=1; done; exit $$status
 
 # Run every project check; each runs even if an earlier one fails
 checks:

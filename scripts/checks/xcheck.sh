@@ -5,7 +5,7 @@ set -o pipefail
 
 usage() {
   cat <<'EOF'
-Usage: scripts/checks/xcheck.sh [--netlist FILE]... [--rtl-dir DIR] [--seed N] [--out DIR]
+Usage: scripts/checks/xcheck.sh [--netlist FILE]... [--rtl-dir DIR] [--bench FILE] [--seed N] [--out DIR]
 
 Simulates ofe_top in four states from power-up, with every register unknown,
 through the power-up reset, a core reset alone and a configuration reset
@@ -14,7 +14,9 @@ clk_core edge from the end of the power-up reset on, when a data output is
 unknown while its valid is high, when the simulator reports an error or a
 failed assertion, or when the run does not finish.
 
-Without --netlist the design is all RTL. Give the top's netlist
+Without --netlist the design is all RTL. --bench takes another copy of the
+bench (tb/xcheck/ofe_xcheck_tb.sv by default), such as a patched one that
+expects a later release's ID. Give the top's netlist
 (build/ofe_top/1_synth.v) to simulate it with the tiles as RTL, and the
 tile's netlist as a second --netlist to take the tiles from it as well.
 Kit cells get the platform's models, the clock gate and the SRAMs the
@@ -38,6 +40,7 @@ EOF
 }
 
 rtl_dir=rtl
+bench=tb/xcheck/ofe_xcheck_tb.sv
 seed=1
 out=
 netlists=()
@@ -45,6 +48,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlists+=("$2"); shift 2 ;;
     --rtl-dir) rtl_dir=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
@@ -66,6 +70,7 @@ command -v "${SIM%% *}" > /dev/null || fail "simulator ${SIM%% *} not found"
 for netlist in "${netlists[@]}"; do
   [ -s "$netlist" ] || fail "netlist $netlist not found"
 done
+[ -s "$bench" ] || fail "bench $bench not found"
 
 # Pick the output folder
 if [ -z "$out" ]; then
@@ -82,7 +87,7 @@ mkdir -p "$out" || fail "cannot make $out"
 # Write the file list
 list_options=(--out-dir "$out" --rtl-dir "$rtl_dir"
   --models tb/cells/ICGx2_ASAP7_75t_L.sv tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x64.sv
-  --bench tb/xcheck/ofe_xcheck_tb.sv)
+  --bench "$bench")
 read -r -a sim_options <<< "$SIM_OPTIONS"
 for netlist in "${netlists[@]}"; do
   list_options+=(--netlist "$netlist")
