@@ -333,7 +333,8 @@ Release 1.1
 The specified change of release 1.1 (the register ``JOB_CYCLES``) was read
 from three documents alone: the requirements, *Crowfoot-OFE interface* and
 *Crowfoot-OFE implementation plan*, without the RTL, the bench or their
-patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and R4-2.
+patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and R4-2, and the
+builds of the change R5-1 and R5-2.
 "job_cycles" and "saturation" name runs of the patched top-level testbench
 (``tests/eco_bench.sh``), and "release 1.1 run" the run recorded in
 ``runs/release-1.1.rst``.
@@ -456,7 +457,8 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
        period with no exception.
      - Sign-off crossings and timing of the changed top.
      - release 1.1 run: crossings pass on the changed top (3 of 3), and slack
-       at every corner in both modes (setup +13.1 ps, hold +2.0 ps)
+       at every corner in both modes (setup +13.2 ps, hold +7.6 ps); the
+       crossing paths themselves above +14 ps
    * - J-11
      - A counter split to meet timing could be copied while a carry settles.
      - ambiguity
@@ -471,8 +473,8 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
      - The plan's section Engineering change of release 1.1.
      - ``make signoff``: release 1.0 rebuilt and compared, the change stage,
        and the changed top's configuration.
-     - release 1.1 run: rebuild equal to release 1.0, the change stage, and the
-       changed top SIGNOFF OPEN on the two power tool rows alone
+     - release 1.1 run: rebuild equal to release 1.0, the change stage, and
+       SIGNOFF PASS on the changed top
    * - R4-1
      - The layout's scripts called two commands of one place-and-route tool
        (the repair after routing and the layer range of a net), which
@@ -489,10 +491,27 @@ patches. That reading gave J-1 to J-12. The review of release 1.0 gave R4-1 and 
        power from the kit's views (about 4.0 mW) and the limits added the
        specification's 4.0 and 1.5 mW on top.
      - high
-     - The locked limits add nothing. Sign-off's power and drop checks stop on
-       a macro power of 0 (a listed tool item), so a copy of the configuration
-       that adds 0.001 mW to each macro stands in.
+     - The locked limits add nothing (no ``[power]`` table), and sign-off's
+       own power and drop checks run with each SRAM at its view's power.
      - Power and drop of the released and of the changed top.
-     - release 1.1 run, stand-in: 498.5 mW and 2.13% (VDD), 2.04% (VSS) on the
-       released top; 498.6 mW and the same drop on the changed top. The tool
-       rows stay open
+     - release 1.1 run: 498.4 mW and 2.13% (VDD), 2.04% (VSS) on the released
+       top; 498.6 mW and the same drop on the changed top. Both pass
+   * - R5-1
+     - With the new ``ID`` the change stage missed setup by 400 ps on the job
+       counter: synthesis had built the 32-bit increment 14 gates deep for the
+       whole clock, and the change's cells sit where gaps allow.
+     - high
+     - Synthesis of the changed top budgets the increment at 350 ps
+       (``constraints/ofe_top_eco.synth.sdc``), eight gates.
+     - Change stage and sign-off slack of the changed top.
+     - release 1.1 run: stage setup +28.3 ps, sign-off +13.2 ps
+   * - R5-2
+     - Sign-off read the change's ``clk_core`` to ``clk_cfg`` paths into
+       ``JOB_CYCLES`` 14 to 15 ps below the flow (+2.9 ps at worst), more than
+       the 9.9 ps that the stage's 15 ps hold margin was set for.
+     - medium
+     - New registers that capture from the other clock take 14 ps of hold
+       uncertainty in the change stage, in place of 8 ps.
+     - Sign-off slack of the changed top.
+     - release 1.1 run: those paths above +14 ps, worst hold +7.6 ps on
+       released AXI4-Lite inputs

@@ -26,24 +26,26 @@ ofe_top,exceptions,7
 ofe_top,hold_slack_ns,0.008479
 ofe_top,max_delays_ns,0.694
 ofe_top,period_ns,0.694
+ofe_top,power_mw,498.427
 ofe_top,setup_slack_ns,0.013189
 ofe_top,synth_cells,17103
 ofe_top,timed_endpoints,68919
 ofe_top,wire_length_um,1.21532e+06
-ofe_top_eco,bench_cycles,45788
+ofe_top_eco,bench_cycles,45792
 ofe_top_eco,bench_iteration_cycles,525
 ofe_top_eco,bench_warp_cycles,6227
-ofe_top_eco,bench_workload_from_ns,58
-ofe_top_eco,bench_workload_to_ns,15306
-ofe_top_eco,cell_area_um2,5254.35
+ofe_top_eco,bench_workload_from_ns,61
+ofe_top_eco,bench_workload_to_ns,15309
+ofe_top_eco,cell_area_um2,5259.27
 ofe_top_eco,core_area_um2,237395
 ofe_top_eco,die_area_um2,243298
 ofe_top_eco,excepted_endpoints,16
 ofe_top_eco,exceptions,7
-ofe_top_eco,hold_slack_ns,0.001961
+ofe_top_eco,hold_slack_ns,0.007597
 ofe_top_eco,max_delays_ns,0.694
 ofe_top_eco,period_ns,0.694
-ofe_top_eco,setup_slack_ns,0.013113
-ofe_top_eco,synth_cells,17484
+ofe_top_eco,power_mw,498.557
+ofe_top_eco,setup_slack_ns,0.01319
+ofe_top_eco,synth_cells,17321
 ofe_top_eco,timed_endpoints,69182
-ofe_top_eco,wire_length_um,1.21911e+06
+ofe_top_eco,wire_length_um,1.22255e+06
