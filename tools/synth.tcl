@@ -28,8 +28,35 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+# Read the level's own synthesis budgets
+# Source them here rather than by read_sdc, where a command that fails only warns (SDC-002), and
+# make a query that finds nothing fail as well. A renamed register then stops the run instead of
+# silently dropping its budget.
 if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
-  read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+  set query_kinds {port pin net cell clock lib_cell lib_pin lib}
+  set query_count 0
+  foreach kind $query_kinds {
+    foreach query [list get_$kind get_${kind}s] {
+      rename $query any_$query
+      proc $query {args} [string map [list QUERY $query] {
+        set objects [any_QUERY {*}$args]
+        if {[llength $objects] == 0} {
+          error "QUERY $args matches nothing"
+        }
+        incr ::query_count
+        return $objects
+      }]
+    }
+  }
+  source $::env(SYNTH_SDC)
+  foreach kind $query_kinds {
+    foreach query [list get_$kind get_${kind}s] {
+      rename $query {}
+      rename any_$query $query
+    }
+  }
+  puts "Read $::env(SYNTH_SDC): $query_count queries, each of which matched"
 }
 
 # Build the netlist; a changed level builds its operators as the released netlist has them, from
