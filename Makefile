@@ -9,7 +9,8 @@ ROUTE_THREADS ?= 8
 BUILD = build/$(LEVEL)
 export LEVEL THREADS BUILD
 
-# Constraints that synthesis reads after the functional ones, for a level that needs a tighter budget
+# Constraints that synthesis reads after the functional ones, for a level that needs a tighter budget.
+# A command in them that fails, or a query that matches nothing, stops synthesis.
 SYNTH_SDC ?=
 export SYNTH_SDC
 

@@ -502,9 +502,15 @@ builds of the change R5-1 and R5-2.
        whole clock, and the change's cells sit where gaps allow.
      - high
      - Synthesis of the changed top budgets the increment at 350 ps
-       (``constraints/ofe_top_eco.synth.sdc``), eight gates.
-     - Change stage and sign-off slack of the changed top.
-     - release 1.1 run: stage setup +28.3 ps, sign-off +13.2 ps
+       (``constraints/ofe_top_eco.synth.sdc``), eight gates. Synthesis stops
+       when a command of that file fails or a query in it matches nothing, so
+       a renamed counter cannot drop the budget unnoticed.
+     - Change stage and sign-off slack of the changed top. Synthesis of the
+       changed top with a misspelt copy of the file.
+     - release 1.1 run: stage setup +28.3 ps, sign-off +13.2 ps. With
+       ``u_job_timer.cnt_q*`` in a copy, ``make synth LEVEL=ofe_top_eco
+       SYNTH_SDC=COPY`` stops after 7 s at that query and line (38b03cb),
+       where it used to pass without the budget
    * - R5-2
      - Sign-off read the change's ``clk_core`` to ``clk_cfg`` paths into
        ``JOB_CYCLES`` 14 to 15 ps below the flow (+2.9 ps at worst), more than
