@@ -13,6 +13,7 @@ VIEWS = {"slow": "SS", "fast": "FF"}
 
 # Each step: its label, then the two slacks whose difference it is; "signoff" is sign-off's own table
 STEPS = [
+    ("sign-off's timer again", "openroad_signoff", "signoff"),
     ("flow minus sign-off", "flow", "signoff"),
     ("both corners in one session", "flow", "flow_single"),
     ("extraction and libraries, router's timer", "flow_single", "router_signoff"),
@@ -37,7 +38,8 @@ def main():
     def load(name, corner):
         if name == "signoff":
             return compare.read_signoff(arguments.signoff / "timing/func" / VIEWS[corner] / "sta.tsv")
-        single = {"flow_single", "router_signoff", "openroad_flow_spef", "openroad_flow_libs", "corrected_single"}
+        single = {"flow_single", "router_signoff", "openroad_signoff", "openroad_flow_spef", "openroad_flow_libs",
+                  "corrected_single"}
         path = tables / (f"{name}_{corner}.tsv" if name in single else f"{name}.tsv")
         if not path.is_file():
             return None

@@ -84,6 +84,10 @@ def experiments(level, build, signoff, correction):
         runs[f"openroad_flow_spef_{corner}"] = ("openroad", corner, {
             f"CORRELATION_LIBS_{corner}": libraries, "CORRELATION_DB": signoff[corner]["odb"],
             f"CORRELATION_SPEF_{corner}": flow_spef, "CORRELATION_SIGNOFF_CHECKS": "1"})
+        # Sign-off's timer on its own inputs, which must give sign-off's slacks
+        runs[f"openroad_signoff_{corner}"] = ("openroad", corner, {
+            f"CORRELATION_LIBS_{corner}": libraries, "CORRELATION_DB": signoff[corner]["odb"],
+            f"CORRELATION_SPEF_{corner}": signoff[corner]["spef"], "CORRELATION_SIGNOFF_CHECKS": "1"})
         # Sign-off's timer on the flow's libraries and sign-off's SPEF
         runs[f"openroad_flow_libs_{corner}"] = ("openroad", corner, {
             f"CORRELATION_LIBS_{corner}": kit_libraries, "CORRELATION_DB": signoff[corner]["odb"],
