@@ -18,7 +18,8 @@ for name in LEVEL DESIGN BUILD RTL_FILES LIB_SLOW SDC_FUNC EQUIV_NETLIST EQUIV_B
   [ -n "${!name:-}" ] || fail "$name is not set"
 done
 [ -f "$EQUIV_NETLIST" ] || fail "no netlist of $LEVEL to check: $EQUIV_NETLIST"
-[ -d "$BUILD/1_synth_stages" ] || fail "no synthesis stages in $BUILD/1_synth_stages; run make synth LEVEL=$LEVEL"
+stages=${EQUIV_STAGES:-$BUILD/1_synth_stages}
+[ -d "$stages" ] || fail "no synthesis stages in $stages; run make synth LEVEL=$LEVEL"
 for file in $RTL_FILES $LIB_SLOW $EQUIV_MACRO_LIBS; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -90,7 +91,7 @@ else
 fi
 
 # Copy the synthesis stages as hints, each stage with the black boxes defined
-cp -r "$BUILD/1_synth_stages" "$run/in/stages"
+cp -r "$stages" "$run/in/stages"
 if grep -q '^module ' "$run/in/ref.v.boxes"; then
   for stage in $(awk '$1 == "stage" { print $3 }' "$run/in/stages/ladder.txt"); do
     case $stage in
