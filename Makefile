@@ -62,7 +62,7 @@ endef
 
 .DEFAULT_GOAL = place
 .PHONY: eco_sources eco_start eco_edits synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route picture_change \
-  check_floorplan clean_level tcl
+  check_floorplan clean_level tcl power_breakdown
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
 synth: $(SYNTH_DEPS)
@@ -206,6 +206,15 @@ check_floorplan: place
 # Run a script of one's own with this level's settings, for reports between stages
 tcl:
 	$(PNR_RUN) $(BUILD)/$(notdir $(SCRIPT)).log $(SCRIPT)
+
+# Power of a signed-off level by class, with the threshold mix, repair and slack of each class.
+# It reads the sign-off run's own inputs and fails if its total is more than 1% from sign-off's.
+SIGNOFF_RUN ?= build/signoff/$(LEVEL)
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
+power_breakdown:
+	python3 scripts/power/breakdown.py --level $(LEVEL) --run $(SIGNOFF_RUN) --synth $(BUILD)/1_synth.v \
+	  --config $(SIGNOFF_CONFIG) --hold-cells "$(HOLD_CELLS)" --dont-use "$(DONT_USE)" \
+	  --work build/power_breakdown/$(LEVEL) --out build/power_breakdown/$(LEVEL).txt
 
 # Remove this level's results
 clean_level:
