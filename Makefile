@@ -61,7 +61,7 @@ define stage
 endef
 
 .DEFAULT_GOAL = place
-.PHONY: eco_sources eco_start eco_edits synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route picture_change \
+.PHONY: eco_sources eco_start eco_edits recovery_start synth floorplan pdn scan place cts grt route eco final views handoff picture picture_route picture_change \
   check_floorplan clean_level tcl power_breakdown
 
 # Synthesis; a level may first have to write its sources (SYNTH_DEPS)
@@ -98,7 +98,18 @@ route: grt
 
 # Engineering change on the routed layout: the last setup, hold, slew and load misses, with a list
 # of what it changed in 5_3_eco.rpt
-ifndef ECO_START
+ifdef RECOVERY_START
+# A level that sets RECOVERY_START recovers power on a released layout: sizes and thresholds change
+# and hold delay cells come out where the slack allows it, and only the nets that changed are routed
+# again. The levels that it starts from are built first (RECOVERY_BEFORE, LEVEL:TARGET pairs).
+RECOVERY_VARS = $(ROUTE_VARS) HOLD_CELLS RECOVERY_START RECOVERY_SETUP_MARGIN RECOVERY_HOLD_MARGIN \
+  RECOVERY_DOWNSIZE RECOVERY_DELAY_CELLS RECOVERY_SAFETY RECOVERY_REROUTE_GUARD RECOVERY_TOLERANCE RECOVERY_KEEP TECH_LEF SC_LEFS MACRO_LEFS RCX_RULES
+eco: recovery_start
+	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl flow/recovery.tcl $(RECOVERY_RC) flow/signoff_extract.tcl $(RC_TCL) $(SDC_FUNC) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(RECOVERY_START),$(RECOVERY_VARS),$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log flow/recovery.tcl)
+
+recovery_start:
+	$(foreach pair,$(RECOVERY_BEFORE),$(LEVEL_MAKE) $(lastword $(subst :, ,$(pair))) LEVEL=$(firstword $(subst :, ,$(pair))) &&) true
+else ifndef ECO_START
 eco: route
 	$(call stage,$(BUILD)/5_3_eco.odb,flow/load.tcl flow/eco.tcl $(PNR_HOOKS) $(SDC_FUNC) $(BUILD)/5_2_route.odb,$(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN,$(PNR_RUN_ROUTE) $(BUILD)/5_3_eco.log flow/eco.tcl)
 else
@@ -212,7 +223,7 @@ tcl:
 SIGNOFF_RUN ?= build/signoff/$(LEVEL)
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 power_breakdown:
-	python3 scripts/power/breakdown.py --level $(LEVEL) --run $(SIGNOFF_RUN) --synth $(BUILD)/1_synth.v \
+	python3 scripts/power/breakdown.py --level $(LEVEL) --run $(SIGNOFF_RUN) --synth $(or $(START_SYNTH),$(BUILD)/1_synth.v) \
 	  --config $(SIGNOFF_CONFIG) --hold-cells "$(HOLD_CELLS)" --dont-use "$(DONT_USE)" \
 	  --work build/power_breakdown/$(LEVEL) --out build/power_breakdown/$(LEVEL).txt
 

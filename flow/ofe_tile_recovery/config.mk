@@ -1,0 +1,49 @@
+# ofe_tile after power recovery (release 1.2)
+#
+# The level is the tile of release 1.1 with the same netlist, floorplan and constraints. Its layout
+# starts from the tile's final layout, on which the recovery stage swaps thresholds and takes out
+# hold delay cells where sign-off's slack allows it (flow/recovery.tcl).
+
+include flow/ofe_tile/config.mk
+
+# The recovery starts from the tile's final layout, which make builds first
+export RECOVERY_START = build/ofe_tile/6_final.odb
+RECOVERY_BEFORE = ofe_tile:final
+
+# The synthesized netlist of the level that the recovery starts from
+START_SYNTH = build/ofe_tile/1_synth.v
+
+# Equivalence compares the recovered netlist with the tile's RTL, through the tile's synthesis
+export EQUIV_STAGES = build/ofe_tile/1_synth_stages
+
+# Parasitics as sign-off extracts them
+export RECOVERY_RC = flow/signoff_rc.tcl
+
+# Margins in ps: sign-off's worst slack of release 1.1 (setup 5.1, hold 3.8) and the largest residual
+# between this timing and sign-off's (2 for setup; 7 for hold, because a session with both corners
+# drops the fast arcs of RVT XOR2 and XNOR2 that the slow library lacks)
+export RECOVERY_SETUP_MARGIN = 7.1
+export RECOVERY_HOLD_MARGIN = 10.8
+
+# Slack in ps that a removed delay cell's neighbours keep beyond the margins, for the wires that
+# the estimate leaves out
+export RECOVERY_SAFETY = 1
+
+# Setup slack in ps above the margin that the nets of a downsized cell and the input net of a removed
+# delay cell keep, for their new routes; the tile's first trial lost 1.9 ps there without it
+export RECOVERY_REROUTE_GUARD = 10
+
+# Slack in ps that the routes of joined nets may cost where it is already under a margin
+export RECOVERY_TOLERANCE = 0.5
+
+# Functions whose corner libraries differ in their arcs keep their threshold and size
+export RECOVERY_KEEP = XOR2* XNOR2*
+
+# Hold delay cells may come out. Cells keep their sizes: on the tile's trial, the routes of the
+# 1,057 nets of 880 downsized cells cost 0.6 ps at the worst setup endpoint, which they do not touch,
+# for at most 0.14 mW (the breakdown's bound for downsizing every cell of the tile)
+export RECOVERY_DOWNSIZE = 0
+export RECOVERY_DELAY_CELLS = 1
+
+# Committed views of the recovered tile, which the recovered top reads
+VIEW_COPY = views/ofe_tile_recovery
