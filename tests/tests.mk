@@ -5,6 +5,7 @@
 LEVEL_MAKE = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
   PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" THREADS=$(THREADS) $(MAKE)
 
+.PHONY: ci_flow_tile_recovery ci_flow_top_recovery
 .PHONY: test model_test unit_test assertion_controls lane_mutants bench eco_bench tile_bench function function_tile function_top \
   early ci ci_flow_tile ci_flow_top \
   ci_flow_eco ci_eco_function
@@ -71,6 +72,21 @@ ci_flow_eco:
 	grep -v '^  ' build/ofe_top_eco/5_3_eco.rpt
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top_eco
 
+# The power recovery of release 1.2: each recovery stage through the final stage, and the proof of
+# each recovered netlist against its RTL. The tile's runs beside the change of release 1.1; the
+# top's starts from the changed top that ci_flow_eco built, with the recovered tile's views.
+ci_flow_tile_recovery:
+	$(LEVEL_MAKE) final views LEVEL=ofe_tile_recovery > build/ci_flow_ofe_tile_recovery.log 2>&1 || { tail -n 40 build/ci_flow_ofe_tile_recovery.log; exit 1; }
+	grep -v '^  \|^removed ' build/ofe_tile_recovery/5_3_eco.rpt
+	python3 scripts/recovery_exceptions.py --removed build/ofe_tile_recovery/5_3_eco.removed.txt --config signoff/ofe_tile_recovery.toml
+	$(LEVEL_MAKE) equiv LEVEL=ofe_tile_recovery
+
+ci_flow_top_recovery:
+	$(LEVEL_MAKE) final LEVEL=ofe_top_recovery > build/ci_flow_ofe_top_recovery.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top_recovery.log; exit 1; }
+	grep -v '^  \|^removed ' build/ofe_top_recovery/5_3_eco.rpt
+	python3 scripts/recovery_exceptions.py --removed build/ofe_top_recovery/5_3_eco.removed.txt --config signoff/ofe_top_recovery.toml
+	$(LEVEL_MAKE) equiv LEVEL=ofe_top_recovery
+
 # Sign-off's lock, design and bench groups on the change's configuration
 ci_eco_function:
 	$(SIGNOFF) run signoff/ofe_top_eco.toml --only lock,design,bench --out build/signoff/ci_ofe_top_eco_function
@@ -81,7 +97,8 @@ ci:
 	$(MAKE) -j 4 ci_flow_tile ci_flow_top unit_test
 	$(MAKE) release_check
 	$(LEVEL_MAKE) eco_sources LEVEL=ofe_top_eco
-	$(MAKE) -j 4 function_tile function_top ci_flow_eco ci_eco_function
+	$(MAKE) -j 4 function_tile function_top ci_flow_eco ci_eco_function ci_flow_tile_recovery
+	$(MAKE) ci_flow_top_recovery
 	$(MAKE) early
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top
@@ -101,12 +118,14 @@ CHECK_TOP ?= build/ofe_top
 CHECK_RTL ?= rtl
 CHECK_NAME ?= $(notdir $(CHECK_TOP))
 CHECK_XCHECK_BENCH ?= tb/xcheck/ofe_xcheck_tb.sv
+CHECK_TILE ?= build/ofe_tile
+CHECK_TILE_LEF ?= views/ofe_tile.lef
 CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
-FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=build/ofe_tile/6_final.v TOP_SPEF=$(CHECK_TOP)/6_final.spef \
+FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=$(CHECK_TILE)/6_final.v TOP_SPEF=$(CHECK_TOP)/6_final.spef \
   FLAT_REPORT=build/checks/flat_timing_$(CHECK_NAME)_$$corner.rpt \
-  TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
+  TILE_SPEF=$(CHECK_TILE)/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
 
-.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks checks_eco
+.PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks checks_eco checks_recovery
 
 xcheck:
 	$(CHECK_SIM) scripts/checks/xcheck.sh --rtl-dir $(CHECK_RTL) --bench $(CHECK_XCHECK_BENCH) --out build/checks/xcheck/$(CHECK_NAME)_rtl
@@ -118,13 +137,13 @@ flat_timing clock_tree:
 	status=0; for corner in slow fast; do $(FLAT_INPUTS) CORNER=$$corner $(TIMER) scripts/checks/$@.tcl || status=1; done; exit $$status
 
 clock_tree_tile:
-	status=0; for corner in slow fast; do LEVEL=ofe_tile TILE_NETLIST=build/ofe_tile/6_final.v TILE_SPEF=build/ofe_tile/6_final.spef SDC=constraints/ofe_tile.func.sdc CORNER=$$corner $(TIMER) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
+	status=0; for corner in slow fast; do LEVEL=ofe_tile TILE_NETLIST=$(CHECK_TILE)/6_final.v TILE_SPEF=$(CHECK_TILE)/6_final.spef SDC=constraints/ofe_tile.func.sdc CORNER=$$corner $(TIMER) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
 
 scan_shift:
-	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist $(CHECK_TOP)/6_final.v --netlist build/ofe_tile/6_final.v
+	VERILATOR="$(SIM_VERILATE)" THREADS=$(THREADS) scripts/checks/scan_shift.sh --netlist $(CHECK_TOP)/6_final.v --netlist $(CHECK_TILE)/6_final.v
 
 channel:
-	python3 scripts/checks/channel.py $(CHECK_TOP)/6_final.def --tile-lef views/ofe_tile.lef --tech-lef $(TECH_LEF) \
+	python3 scripts/checks/channel.py $(CHECK_TOP)/6_final.def --tile-lef $(CHECK_TILE_LEF) --tech-lef $(TECH_LEF) \
 	  --report build/checks/channel_$(CHECK_NAME).rpt
 
 # Run every project check on the changed top of release 1.1, with the patched RTL and X-check bench; the tile's
@@ -133,6 +152,12 @@ checks_eco:
 	status=0; for check in xcheck clock_tree flat_timing scan_shift channel; do \
 	  $(MAKE) $$check CHECK_TOP=build/ofe_top_eco CHECK_RTL=build/eco/src/rtl \
 	    CHECK_XCHECK_BENCH=build/eco/src/tb/xcheck/ofe_xcheck_tb.sv || status=1; done; exit $$status
+
+# Run every project check on the recovered levels of release 1.2, with the patched RTL and X-check bench
+checks_recovery:
+	status=0; for check in xcheck clock_tree_tile clock_tree flat_timing scan_shift channel; do \
+	  $(MAKE) $$check CHECK_TOP=build/ofe_top_recovery CHECK_TILE=build/ofe_tile_recovery CHECK_RTL=build/eco/src/rtl \
+	    CHECK_TILE_LEF=views/ofe_tile_recovery/ofe_tile.lef CHECK_XCHECK_BENCH=build/eco/src/tb/xcheck/ofe_xcheck_tb.sv || status=1; done; exit $$status
 
 # Run every project check; each runs even if an earlier one fails
 checks:
@@ -145,15 +170,17 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Release 1.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
-# its checksums, the change applied to the released top, the three configurations signed off (the
-# tile beside the tops' layout, then the released top beside the lane mutant proofs, then the
-# changed top), the project checks on the released and on the changed top, the handoff of the tile
-# and of the changed top, and the run's record in build/release-1.1.rst. A release passes
-# SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
+# Release 1.2 through the sign-off command: both levels of release 1.0 rebuilt and checked against
+# its checksums, the change of release 1.1 applied to the released top, both recovery stages, the
+# four configurations signed off (the tile beside the layouts, then the changed top and the recovered
+# tile beside the recovered top's layout and the lane mutant proofs, then the recovered top beside the
+# project checks on it), the power breakdown of each level before and after recovery, the handoff of
+# the recovered levels, and the run's record in build/release-1.2.rst. The released top of 1.0 is
+# rebuilt byte for byte and was signed off in release 1.1's run, so it is not signed off again. A
+# release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_NAMES = ofe_tile ofe_top ofe_top_eco
-SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES))
+SIGNOFF_NAMES = ofe_tile ofe_top_eco ofe_tile_recovery ofe_top_recovery
+SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES) ofe_top)
 .PHONY: layout_eco release_check $(SIGNOFF_LEVELS)
 
 layout_eco:
@@ -168,8 +195,9 @@ $(SIGNOFF_LEVELS): signoff_%:
 	status=0; $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff_$*.log 2>&1 || status=1; \
 	tail -n 45 build/signoff_$*.log; exit $$status
 
-# The released top, the rebuild check and the change, while the tile's sign-off runs beside them
-.PHONY: layout_tops check_log_top check_log_eco check_logs lane_mutants_log
+# The released top, the rebuild check and the change; the recovered tile and its views; the
+# recovered top
+.PHONY: layout_tops layout_tile_recovery layout_top_recovery check_log_top check_log_eco check_log_recovery check_logs lane_mutants_log
 layout_tops:
 	status=0; \
 	$(LEVEL_MAKE) final LEVEL=ofe_top || status=1; \
@@ -177,13 +205,22 @@ layout_tops:
 	$(MAKE) layout_eco || status=1; \
 	exit $$status
 
-# The project checks on the released and on the changed top, each into its log. They share
-# build/checks, so the two run one after the other.
+layout_tile_recovery:
+	$(LEVEL_MAKE) final views LEVEL=ofe_tile_recovery
+
+layout_top_recovery:
+	$(LEVEL_MAKE) final LEVEL=ofe_top_recovery
+
+# The project checks on the released, the changed and the recovered top, each into its log. They
+# share build/checks, so they run one after the other.
 check_log_top:
 	$(MAKE) checks 2>&1 | tee build/checks.log
 
 check_log_eco:
 	$(MAKE) checks_eco 2>&1 | tee build/checks_eco.log
+
+check_log_recovery:
+	$(MAKE) checks_recovery 2>&1 | tee build/checks_recovery.log
 
 check_logs:
 	status=0; $(MAKE) check_log_top || status=1; $(MAKE) check_log_eco || status=1; exit $$status
@@ -192,22 +229,22 @@ check_logs:
 lane_mutants_log:
 	$(MAKE) lane_mutants LANE_MUTANT_JOBS=2 2>&1 | tee build/lane_mutants.log
 
-# The tops' sign-off reads the tile's sign-off report (its levels check and the tile's power), so
-# the tile's sign-off ends before theirs start. The two tops' sign-offs do not run side by side:
+# A top's sign-off reads its tile's sign-off report (its levels check and the tile's power), so the
+# tile's sign-off ends before the top's starts. Two tops' sign-offs do not run side by side:
 # together they took more than the machine's 48 GB, and one was stopped.
 signoff:
 	status=0; \
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
-	$(MAKE) -k -j 2 signoff_ofe_tile layout_tops || status=1; \
-	$(MAKE) -k -j 2 signoff_ofe_top lane_mutants_log || status=1; \
-	$(MAKE) -k -j 2 signoff_ofe_top_eco check_logs || status=1; \
-	$(LEVEL_MAKE) handoff LEVEL=ofe_tile || status=1; \
-	$(LEVEL_MAKE) handoff LEVEL=ofe_top_eco || status=1; \
-	python3 scripts/release_record.py --release 1.1 --levels $(SIGNOFF_NAMES) --before ofe_top --after ofe_top_eco \
-	  --change-report build/ofe_top_eco/5_3_eco.rpt --edit-list build/ofe_top_eco/5_0_change.json \
-	  --before-synth build/ofe_top/1_synth.v --before-netlist build/ofe_top/6_final.v --after-config signoff/ofe_top_eco.toml \
-	  --checks "release 1.0 top=build/checks.log" \
-	  "changed top=build/checks_eco.log" "lane mutant proofs=build/lane_mutants.log" --rebuild-log build/release_check.log --out build/release-1.1.rst || status=1; \
+	$(MAKE) -k -j 3 signoff_ofe_tile layout_tops layout_tile_recovery || status=1; \
+	$(MAKE) -k -j 3 signoff_ofe_top_eco signoff_ofe_tile_recovery layout_top_recovery || status=1; \
+	$(MAKE) -k -j 3 signoff_ofe_top_recovery check_log_recovery lane_mutants_log || status=1; \
+	for level in $(SIGNOFF_NAMES); do $(MAKE) power_breakdown LEVEL=$$level SIGNOFF_RUN=build/signoff/$$level || status=1; done; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_tile_recovery || status=1; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_top_recovery || status=1; \
+	python3 scripts/recovery_record.py --release 1.2 --levels $(SIGNOFF_NAMES) \
+	  --pair ofe_tile:ofe_tile_recovery --pair ofe_top_eco:ofe_top_recovery \
+	  --checks "recovered top=build/checks_recovery.log" "lane mutant proofs=build/lane_mutants.log" \
+	  --rebuild-log build/release_check.log --out build/release-1.2.rst || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the
