@@ -8,7 +8,8 @@ design's own hazards. Each finding below has its failing case, its severity, the
 fix now in the plan, and the test or run that covers it. A second reading of the
 plan added the cases R2-1 to R2-4, and a reading of the changed clock trunk, scan
 order and power grid added R3-1 to R3-4. The findings of release 1.1 follow
-in a table of their own.
+in a table of their own, and those of the power recovery of release 1.2 in a
+third.
 
 The column "status" gives what the covering test or run showed. "bench" names
 a run of the top-level testbench, and "flow" a stage or script of the layout
@@ -509,7 +510,7 @@ builds of the change R5-1 and R5-2.
        changed top with a misspelt copy of the file.
      - release 1.1 run: stage setup +28.3 ps, sign-off +13.2 ps. With
        ``u_job_timer.cnt_q*`` in a copy, ``make synth LEVEL=ofe_top_eco
-       SYNTH_SDC=COPY`` stops after 7 s at that query and line (38b03cb),
+       SYNTH_SDC=COPY`` stops after 7 s at that query and line (915fa91),
        where it used to pass without the budget
    * - R5-2
      - Sign-off read the change's ``clk_core`` to ``clk_cfg`` paths into
@@ -521,3 +522,217 @@ builds of the change R5-1 and R5-2.
      - Sign-off slack of the changed top.
      - release 1.1 run: those paths above +14 ps, worst hold +7.6 ps on
        released AXI4-Lite inputs
+
+Power recovery of release 1.2
+-----------------------------
+
+The plan's section Power recovery of release 1.2 was read against the
+requirements, the rest of the plan, *Crowfoot-OFE interface*, *Crowfoot-OFE
+specification*, the integration notes and the findings of release 1.1. The
+reading came after trial runs of the stage on the tile. The recovery stage, the
+settings of the two recovered levels and their sign-off configurations were
+then read against the plan. That gave R6-1 to R6-15. "Tile trial" names
+``make final LEVEL=ofe_tile_recovery`` on 769b7b5 with the stage as it stood
+before downsizing was added (``build/ofe_tile_recovery/5_3_eco.rpt`` and
+``6_final.log``), and "release 1.1 run" the tile's sign-off of release 1.1.
+Nothing in this table has been run since the reading, so every status is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 6 24 24 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R6-1
+     - The start layout is already under both tile margins in the stage's
+       timing (setup +0.94 ps against 10 ps, hold +7.70 ps against 10 ps), and
+       a change stands if a slack under its margin falls by less than 0.05 ps.
+       Those steps add up. Tile trial: slow setup WNS 0.94, then 0.79 after
+       the swaps and 0.75 ps routed (final stage 0.9 to 0.7 ps), so the tile's
+       sign-off setup falls below the +5.1 ps of release 1.1.
+     - fault
+     - A watched slack under its margin must not fall at all (the plan now
+       says so). The stage stops with an error when its routed WNS at either
+       corner is below the lesser of the margin and the start WNS.
+     - The stage's own end check, seen to fail on the tile trial's layout.
+       Sign-off setup of the recovered tile against +5.1 ps.
+     - open
+   * - R6-2
+     - The top's 15 ps hold margin covers the 9.9 ps residual of the ports,
+       not the 14 to 15 ps by which sign-off reads ``clk_core`` to ``clk_cfg``
+       hold below the flow (R5-2). A delay cell on a crossing can come out
+       until the stage reads about +16 ps, which sign-off reads as +1 to
+       +2 ps, under the top's +7.6 ps. The change stage's 14 ps crossing
+       uncertainty applies only to new registers and is not read here.
+     - fault
+     - The top's stage sets 14 ps of hold uncertainty on every path between
+       the two clocks before it judges anything (the plan now says so).
+     - Sign-off hold of the recovered top, with the crossing paths listed
+       against +7.6 ps.
+     - open
+   * - R6-3
+     - The stage loads both corners in one session. The fast RVT Liberty of
+       ``XOR2x1``, ``XOR2x2``, ``XNOR2x1`` and ``XNOR2x2`` has a non-unate
+       A (or B) to Y arc that the slow cell lacks, so the timer drops it
+       (STA-1122 in the stage's log). Sign-off's fast session keeps it: A
+       rising to Y rising then takes 7.4 ps in place of 14.3 ps (first table
+       entry). Tile trial: 141 of these cells were swapped from LVT to RVT,
+       judged on hold without that arc.
+     - fault
+     - XOR2 and XNOR2 keep their threshold (the plan now says so), or hold is
+       judged in a session with the fast Liberty alone. The stage stops when
+       a master that it may swap into draws STA-1122.
+     - Sign-off hold at FF of the recovered tile and top. The stage's
+       warning check, seen to fail with XOR2 allowed.
+     - open
+   * - R6-4
+     - Sign-off's ``frozen`` check counts a removed cell as a moved one, and
+       both configurations keep ``placement`` with an empty ``except``. Tile
+       trial: 101 delay cells removed, so 101 placement items fail.
+     - fault
+     - The stage writes the removed names (``removed`` lines of
+       ``5_3_eco.rpt``), the configuration lists them under ``except`` with
+       the reason, and a new check fails when the two lists differ (the plan
+       now says that removed cells are listed).
+     - ``signoff run signoff/ofe_tile_recovery.toml --only frozen``. The new
+       check, seen to fail with one name left out.
+     - open
+   * - R6-5
+     - ``make signoff`` signs off only ``ofe_tile``, ``ofe_top`` and
+       ``ofe_top_eco``, and the project checks read ``build/ofe_tile`` and
+       ``views/ofe_tile.lef``. Flat timing of the eleven boundaries with the
+       recovered tile, the scan shift simulation through the recovered
+       netlists, the clock-tree checks and the channel check never run on
+       release 1.2.
+     - fault
+     - A ``CHECK_TILE`` setting beside ``CHECK_TOP`` for every project check, a
+       ``checks_recovery`` target on ``build/ofe_top_recovery`` and
+       ``build/ofe_tile_recovery``, and both recovered configurations in
+       ``make signoff`` and the release record.
+     - ``make checks_recovery`` and ``make signoff``.
+     - open
+   * - R6-6
+     - The stage now makes cells smaller (``RECOVERY_DOWNSIZE = 1`` in both
+       levels), which the plan rules out for the reroutes that each such cell
+       costs. The plan and the stage disagree, and the plan gives neither the
+       rule for sizes nor their rerouting.
+     - fault
+     - Either the setting goes, or the plan describes the downsizing: which
+       cells, judged how, that the cell keeps its origin and that all of its
+       nets are routed again.
+     - Tile trial with downsizing, its rerouted net count and sign-off
+       ``frozen`` (``cells_moved`` 0).
+     - open
+   * - R6-7
+     - The margins rest on a residual that is not measured. On the tile's
+       release layout the stage reads setup +0.94 ps and hold +7.70 ps
+       (tile trial, start), sign-off +5.06 and +3.84 ps (release 1.1 run), and
+       the final stage, without via resistances, +0.9 and +4.2 ps. So the
+       via resistances move the stage's hold away from sign-off's, and the
+       tile's 10 ps hold margin leaves 2.3 ps for any endpoint whose residual
+       is larger than that of the worst one (``ld_w_i[240]``).
+     - risk
+     - The plan derives each margin from the largest residual over the
+       endpoints that the stage can move, measured endpoint by endpoint on the
+       layouts of release 1.1 (the plan now says so), and gives the figures.
+     - New check comparing the stage's start slack of every endpoint with
+       sign-off's on the same layout.
+     - open
+   * - R6-8
+     - The stage times the functional constraints with scan enable and test
+       mode free, so the shift hops between leaves are timed on the same edges
+       as in shift. The shift mode's port budgets, held resets and the
+       tile's shift budgets are not. A delay cell next to a port is kept, but
+       one further along a ``scan_in`` or ``scan_out`` path is judged in the
+       functional budget only.
+     - risk
+     - The stage reads the shift constraints as a second mode and judges hold
+       in both, or keeps the delay cells within a few stages of a scan port.
+     - Sign-off hold in ``shift`` at FF at both levels, and the scan shift
+       simulation (R6-5).
+     - open
+   * - R6-9
+     - A removed delay cell's driver takes over its loads and their wire. The
+       stage checks the driver's present setup slack with 1 ps to spare, not
+       the slack after the added load, and checks no slew, capacitance or
+       fanout after swaps and removals. RVT cells drive less.
+     - risk
+     - The stage reports slew, capacitance and fanout violators before and
+       after, and stops on new ones. It times the driver's worst path again
+       after each removal and puts the cell back if the setup margin is lost.
+     - Sign-off slew, capacitance and fanout checks. The final stage's
+       violator report (none on the tile trial).
+     - open
+   * - R6-10
+     - The stage routes the joined nets again but, unlike the routing stage,
+       neither checks antennas nor stops on router violations. A joined net
+       is longer than either of its parts.
+     - risk
+     - After detailed routing the stage runs the antenna check and stops on a
+       violation, as the routing stage does, and stops when its DRC report
+       has an entry.
+     - Sign-off ``antenna``, ``routing`` and DRC of both levels. Tile trial:
+       0 router violations on 101 rerouted nets, antennas unchecked.
+     - open
+   * - R6-11
+     - ``make views`` copies the built views over ``views/ofe_tile_recovery``
+       whenever they differ, and the top's stage runs it first. The
+       ``[[rebuilt]]`` entries of the top then compare a file with its own
+       copy, and a tile stage that rebuilds differently changes the
+       committed views without a failure. The views are not committed yet.
+     - risk
+     - Commit the views from a clean build. In ``make signoff`` the views of
+       the recovered tile are compared with the committed ones before
+       anything copies them, and a difference fails.
+     - A second clean build compared with the committed views and with the
+       first build's ``6_final.def`` of both recovered levels.
+     - open
+   * - R6-12
+     - The final stage, the recovered tile's Liberty views and the flat timing
+       check extract without via resistances, so the top's stage and the
+       flat timing judge the tile's boundary on a different extraction from
+       the one that the tile's stage judged.
+     - risk
+     - The recovered levels' final stage extracts as the recovery stage does,
+       or the plan states the gap and the margin that covers it (the plan
+       now states the gap).
+     - Flat timing of the recovered top (R6-5). Sign-off of the recovered top.
+     - open
+   * - R6-13
+     - Sign-off measures power at TT, the tile with its own bench's activity
+       and the top with each tile at that run's power. On release 1.1 the
+       tile's leakage is 0.10 mW of 28.26 mW, its SLVT logic takes 6.88 mW
+       and its 3,543 delay cells 0.59 mW, so the gain comes mostly from
+       the internal power of SLVT cells. The power goals (28.3 and 498.6 mW)
+       are the release figures, which a recovery of nothing also meets.
+     - note
+     - The plan states where the gain is measured and its expected size, and
+       the goals are set below release 1.1 once a run gives the figure.
+     - Sign-off ``power`` and ``goals`` of both recovered levels.
+     - open
+   * - R6-14
+     - The stage's changes must pass ``frozen`` ``logic`` (sizes and buffers
+       only) and the equivalence proof against the released synthesis. A
+       threshold swap is a change of master of the same function, and no run
+       has yet shown that sign-off counts it as a size.
+     - note
+     - None beyond the run.
+     - ``make equiv LEVEL=ofe_tile_recovery`` and sign-off ``frozen`` and
+       ``equiv`` of both levels.
+     - open
+   * - R6-15
+     - ``RECOVERY_REGISTERS`` has no effect: every register has its clock pin
+       on a clock net, which keeps it out, and the kit's R and SL flops are
+       on the do-not-use list. The clock tree is kept out only through the
+       nets' clock type and the missing slack of its pins, so a top-level
+       trunk net built by script without that type relies on the latter.
+     - note
+     - Drop the setting, and keep every instance of the clock network out by
+       name as well.
+     - Sign-off ``frozen`` ``clock_tree`` and the clock-tree checks of the
+       recovered top.
+     - open

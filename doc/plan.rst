@@ -285,3 +285,86 @@ inputs that set the stage's 15 ps hold margin, so new registers that capture
 from the other clock take 14 ps of hold uncertainty in the stage in place of
 the constraints' 8 ps. That keeps the released margin of about 5 ps at
 sign-off on the change's crossings.
+
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.2 takes back power on the routed layouts of release 1.1 with the
+function unchanged, so releases 1.0 and 1.1 stay buildable as they are. The
+recovery stage starts from the tile's final layout, and from the changed top's
+final layout with the recovered tile's views in place of the released ones. It
+makes its changes in this order, each judged on the stage's own timing:
+
+* Hold delay cells. A delay cell is taken out when each of its loads keeps its
+  hold slack above the margin without the cell's delay, and the driver that
+  takes over the loads has 10 ps of setup slack above the margin for the new
+  route of its net. Cells with the most hold slack go first, each judged on
+  the timing that the removals before it left. The loads move onto the cell's
+  input net, which is routed again, and fillers close the gaps.
+* Threshold swap, on the routed layout. Each remaining cell takes the slowest
+  threshold (RVT, then LVT) for which the setup and hold slack of its output,
+  and of the outputs that drive its inputs, stay above the stage's margins.
+  Cells with the most setup slack go first. The kit's three thresholds share
+  one footprint and one set of pin shapes, so no wire changes after the swaps
+  and the slack that they leave is the routed layout's own.
+
+A change stands only if, in addition, no watched slack that is already under
+its margin falls at all, the design's worst setup and hold slack stay above the
+lesser of the margin and the start's worst, and no slew, capacitance or fanout
+limit breaks. The worst slack is read after every change because a new slew at
+one input of a gate also moves the paths through its other inputs.
+
+Some cells stay as they are. The clock network (its buffers, inverters and
+clock gates, found from each clock's source ports) and the registers keep the
+clock tree. XOR2 and XNOR2 keep their threshold, because the fast Liberty of
+the RVT cells has an arc (A or B to Y, non-unate) that the slow one lacks, and
+a timer that loads both corners in one session drops it. Cells on paths from
+input ports or to output ports, up to the first register, keep theirs as well:
+the constraints choose the reference register of the port delays from the
+clock arrivals of every corner loaded, so a session with both corners reads
+the top's ``isp_valid`` path 14 ps above sign-off's session of the slow corner
+alone. A change next to a port-path cell must not lower that cell's slack.
+
+Cells are not downsized, although the stage can do it. A smaller cell has its
+pins elsewhere, so its nets are routed again, and the new routes move the
+wires to every other load of those nets. On the tile that cost 0.6 ps at the
+worst setup endpoint for at most 0.14 mW, the bound that the power breakdown
+gives for downsizing every cell.
+
+The sign-off configuration of each recovered level holds the ports, pins,
+outline, clock tree, logic and the placement of every remaining cell to the
+layout that it starts from, and the M8 and M9 grid at the top. It lists the
+delay cells that the stage removed as exceptions to the placement, because
+sign-off counts a removed cell as moved.
+
+Both kinds of change are judged in the functional constraints with scan enable
+and test mode left free, so that the shift paths between clock leaves are timed
+as well. The shift mode's own port budgets are judged at sign-off only.
+
+The stage times the layout on sign-off's own extraction (OpenROAD's, with the
+kit's via resistances), which it runs on the layout as it stands, and not on
+the router's. On the layouts of release 1.1 the router's extraction reads 8 to
+26% more capacitance per micron on M2, M3 and the top's M6, so the flow read
+the top's hold up to 16 ps above sign-off on input and clock-crossing paths,
+and the tile's setup 4 ps below it. With sign-off's extraction the largest
+residual over every endpoint of both levels is 1.1 ps, or 7 ps for hold in a
+session that loads both corners, because such a session drops the fast arcs of
+the RVT XOR2 and XNOR2 (Flow to sign-off correlation for power recovery,
+section Before and after the correction). The stage's margins are sign-off's
+worst slack of release 1.1 (tile setup +5.1 ps and hold +3.8 ps, top setup
++13.2 ps and hold +7.6 ps) plus 2 ps for setup and 7 ps for hold: tile 7.1 and
+10.8 ps, top 15.2 and 14.6 ps. The final stage, the recovered tile's timing
+views and the flat timing check still use the router's extraction, as the
+releases before did. In a next full build, the same extraction in the route,
+change and final stages would let the tile's setup repair stop about 4 ps
+earlier and the top's 15 ps hold margin of the change stage drop to about
+2 ps.
+
+Power is measured as sign-off measures it, at the typical corner: the tile
+with its own bench's activity, and the top with the workload's activity for
+its own cells and the SRAMs and with each tile at the tile's sign-off figure.
+The breakdown of release 1.1 (Power by class before recovery) puts
+the tile's clock tree, clock gates and register clock pins at 33% of its
+28.3 mW, and the top's SRAMs at 30% of 498.6 mW. These stay. Leakage is
+0.10 mW of the tile's power at that corner, so a swap saves internal power
+only, and most of it sits in cells on the tile's tight datapaths.

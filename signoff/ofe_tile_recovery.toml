@@ -19,10 +19,11 @@ except = [
   "hold41389", "hold42237", "rebuffer43846",
 ]
 
-# Goals on power and on the frozen figures
+# Goals on power and on the frozen figures. Power: 28.264 mW of release 1.1 less the 0.2 mW that the breakdown and the stage give: threshold swaps on cells with slack to spare, since the clock network, the register clock pins and the port paths, 62% of the tile's power, stay as they are. No cell may move and none may be added; the
+# removed cells are the delay cells that the except list names.
 [[goal]]
 figure = "power_mw"
-max = 28.3
+max = 28.1
 
 [[goal]]
 figure = "cells_moved"
@@ -34,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-min = 0
+max = 3
 
 [[goal]]
 figure = "cells_resized"
