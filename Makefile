@@ -36,7 +36,7 @@ CTS_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_C
 GRT_VARS = $(LIB_VARS) SDC_FUNC RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENT
 ROUTE_VARS = $(LIB_VARS) SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS ROUTE_THREADS \
   RCX_RULES DONT_USE HOLD_CELLS FLOW_FREE_PORTS SETUP_MARGIN HOLD_MARGIN REPAIR_FAILING_ONLY
-FINAL_VARS = $(LIB_VARS) SDC_FUNC RC_TCL RCX_RULES
+FINAL_VARS = $(LIB_VARS) SDC_FUNC RC_TCL RCX_RULES FINAL_RC
 GDS_VARS = TECH_LEF SC_LEFS MACRO_LEFS SC_GDS MACRO_GDS GDS_ALLOW_EMPTY KLAYOUT_TECH
 VIEW_VARS = LIB_SLOW LIB_FAST LIB_TYPICAL MACRO_LIBS_SLOW MACRO_LIBS_FAST MACRO_LIBS_TYPICAL
 
@@ -139,7 +139,7 @@ eco_sources:
 
 # Extraction, final timing, the final database and DEF, then the GDS
 final: eco
-	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(SDC_FUNC) $(BUILD)/5_3_eco.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
+	$(call stage,$(BUILD)/6_final.def,flow/load.tcl flow/final.tcl $(FINAL_RC) $(if $(FINAL_RC),flow/signoff_extract.tcl) $(SDC_FUNC) $(BUILD)/5_3_eco.odb,$(FINAL_VARS),$(PNR_RUN) $(BUILD)/6_final.log flow/final.tcl)
 	$(call stage,$(BUILD)/6_final.gds,flow/gds.py $(BUILD)/6_final.def,$(GDS_VARS),klayout -zz -r flow/gds.py > $(BUILD)/6_final.gds.log 2>&1)
 	python3 scripts/checks/cell_mix.py $(BUILD)/6_final.def $(addprefix --lef ,$(MACRO_LEFS)) > $(BUILD)/6_final.cell_mix.txt || true
 	@cat $(BUILD)/6_final.cell_mix.txt

@@ -8,10 +8,18 @@ write_db $::env(BUILD)/6_final.odb
 write_verilog $::env(BUILD)/6_final.v
 
 # Extract the routed wires and read them for each corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD)/6_final.spef
-read_spef -corner slow $::env(BUILD)/6_final.spef
-read_spef -corner fast $::env(BUILD)/6_final.spef
+# A level that names FINAL_RC is timed on sign-off's extraction, as its recovery stage was, so that
+# its views and the flat timing read the slack that the stage left.
+if {[info exists ::env(FINAL_RC)] && $::env(FINAL_RC) ne ""} {
+  source $::env(FINAL_RC)
+  read_signoff_parasitics {slow fast} $::env(BUILD)/6_final.signoff
+  file copy -force $::env(BUILD)/6_final.signoff.spef $::env(BUILD)/6_final.spef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD)/6_final.spef
+  read_spef -corner slow $::env(BUILD)/6_final.spef
+  read_spef -corner fast $::env(BUILD)/6_final.spef
+}
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1

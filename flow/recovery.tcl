@@ -3,10 +3,12 @@
 source flow/load.tcl
 read_db $::env(RECOVERY_START)
 set block [ord::get_db_block]
+
+# Time the functional mode with its scan enable and test mode held, as the level's views and
+# sign-off do. Paths that only scan shift uses then have no slack, so their cells stay as they are.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $::env(FLOW_FREE_PORTS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set started [clock seconds]

@@ -18,8 +18,10 @@ START_SYNTH = build/ofe_top_eco/1_synth.v
 # Equivalence compares the recovered netlist with the patched RTL, through the changed top's synthesis
 export EQUIV_STAGES = build/ofe_top_eco/1_synth_stages
 
-# Parasitics as sign-off extracts them
+# Parasitics as sign-off extracts them, in the recovery stage and in the final stage, whose SPEF the
+# views, the handoff and the flat timing read
 export RECOVERY_RC = flow/signoff_rc.tcl
+export FINAL_RC = flow/signoff_rc.tcl
 
 # Margins in ps: sign-off's worst slack of release 1.1 (setup 13.2, hold 7.6) and the largest residual
 # between this timing and sign-off's (2 for setup; 7 for hold, because a session with both corners
