@@ -338,8 +338,12 @@ delay cells that the stage removed as exceptions to the placement, because
 sign-off counts a removed cell as moved.
 
 Both kinds of change are judged in the functional constraints with scan enable
-and test mode left free, so that the shift paths between clock leaves are timed
-as well. The shift mode's own port budgets are judged at sign-off only.
+and test mode held at 0, as the level's views and sign-off time that mode.
+Paths that only scan shift uses, such as the hops between clock leaves, then
+have no slack, so their cells and delay cells stay as they are. A first stage
+that timed with scan enable free left a tile path that reads 3.4 ps late in
+the views' timing, and the top's sign-off failed on the tile view's minimum
+period.
 
 The stage times the layout on sign-off's own extraction (OpenROAD's, with the
 kit's via resistances), which it runs on the layout as it stands, and not on
@@ -353,9 +357,10 @@ the RVT XOR2 and XNOR2 (Flow to sign-off correlation for power recovery,
 section Before and after the correction). The stage's margins are sign-off's
 worst slack of release 1.1 (tile setup +5.1 ps and hold +3.8 ps, top setup
 +13.2 ps and hold +7.6 ps) plus 2 ps for setup and 7 ps for hold: tile 7.1 and
-10.8 ps, top 15.2 and 14.6 ps. The final stage, the recovered tile's timing
-views and the flat timing check still use the router's extraction, as the
-releases before did. In a next full build, the same extraction in the route,
+10.8 ps, top 15.2 and 14.6 ps. The final stage of the recovered levels uses
+the same extraction, so their views, handoff and the flat timing read the
+slack that the stage left; the released levels keep the router's. In a next
+full build, the same extraction in the route,
 change and final stages would let the tile's setup repair stop about 4 ps
 earlier and the top's 15 ps hold margin of the change stage drop to about
 2 ps.

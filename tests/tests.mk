@@ -232,15 +232,25 @@ lane_mutants_log:
 # A top's sign-off reads its tile's sign-off report (its levels check and the tile's power), so the
 # tile's sign-off ends before the top's starts. Two tops' sign-offs do not run side by side:
 # together they took more than the machine's 48 GB, and one was stopped.
+# Each power breakdown runs once its level's sign-off has ended, beside the next steps.
+BREAKDOWNS = $(addprefix breakdown_,$(SIGNOFF_NAMES))
+.PHONY: $(BREAKDOWNS) handoff_recovery
+$(BREAKDOWNS): breakdown_%:
+	$(LEVEL_MAKE) power_breakdown LEVEL=$* SIGNOFF_RUN=build/signoff/$* > build/power_breakdown_$*.log 2>&1 || { tail -n 20 build/power_breakdown_$*.log; exit 1; }
+
+handoff_recovery:
+	status=0; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_tile_recovery || status=1; \
+	$(LEVEL_MAKE) handoff LEVEL=ofe_top_recovery || status=1; \
+	exit $$status
+
 signoff:
 	status=0; \
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
 	$(MAKE) -k -j 3 signoff_ofe_tile layout_tops layout_tile_recovery || status=1; \
-	$(MAKE) -k -j 3 signoff_ofe_top_eco signoff_ofe_tile_recovery layout_top_recovery || status=1; \
-	$(MAKE) -k -j 3 signoff_ofe_top_recovery check_log_recovery lane_mutants_log || status=1; \
-	for level in $(SIGNOFF_NAMES); do $(MAKE) power_breakdown LEVEL=$$level SIGNOFF_RUN=build/signoff/$$level || status=1; done; \
-	$(LEVEL_MAKE) handoff LEVEL=ofe_tile_recovery || status=1; \
-	$(LEVEL_MAKE) handoff LEVEL=ofe_top_recovery || status=1; \
+	$(MAKE) -k -j 4 signoff_ofe_top_eco signoff_ofe_tile_recovery layout_top_recovery breakdown_ofe_tile || status=1; \
+	$(MAKE) -k -j 5 signoff_ofe_top_recovery check_log_recovery lane_mutants_log breakdown_ofe_top_eco breakdown_ofe_tile_recovery || status=1; \
+	$(MAKE) -k -j 2 breakdown_ofe_top_recovery handoff_recovery || status=1; \
 	python3 scripts/recovery_record.py --release 1.2 --levels $(SIGNOFF_NAMES) \
 	  --pair ofe_tile:ofe_tile_recovery --pair ofe_top_eco:ofe_top_recovery \
 	  --checks "recovered top=build/checks_recovery.log" "lane mutant proofs=build/lane_mutants.log" \
