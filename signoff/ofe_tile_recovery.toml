@@ -19,8 +19,11 @@ except = [
   "hold41389", "hold42237", "rebuffer43846",
 ]
 
-# Goals on power and on the frozen figures. Power: 28.264 mW of release 1.1 less the 0.2 mW that the breakdown and the stage give: threshold swaps on cells with slack to spare, since the clock network, the register clock pins and the port paths, 62% of the tile's power, stay as they are. No cell may move and none may be added; the
-# removed cells are the delay cells that the except list names.
+# Goals on power and on the frozen figures. Power: release 1.1's 28.264 mW less about 0.2 mW, what
+# the threshold swaps give where slack allows. The clock tree, clock gates and register clock pins
+# (9.3 mW) and the port paths stay, and leakage is 0.1 mW at the typical corner (Power by class
+# before recovery). No cell may move and none may be added; the removed cells are the delay cells
+# that the except list names.
 [[goal]]
 figure = "power_mw"
 max = 28.1

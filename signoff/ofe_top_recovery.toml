@@ -358,11 +358,14 @@ except = [
   "hold36071", "hold36072", "hold36074",
 ]
 
-# Goals on power and on the frozen figures. Power: TBD. No cell may move and none may be added; the
-# removed cells are the delay cells that the except list names.
+# Goals on power and on the frozen figures. Power: twelve tiles at the recovered tile's figure and
+# the top's own cells, about 2.5 mW under release 1.1's 498.6 mW. The SRAMs (147.7 mW), the clock
+# network and the port paths stay, and the top's own logic draws 3.3 mW (Power by class before
+# recovery). No cell may move and none may be added; the removed cells are the delay cells that the
+# except list names.
 [[goal]]
 figure = "power_mw"
-max = 498.6
+max = 496.5
 
 [[goal]]
 figure = "cells_moved"
