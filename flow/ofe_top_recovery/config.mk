@@ -47,7 +47,12 @@ export RECOVERY_KEEP = XOR2* XNOR2*
 # 1,057 nets of 880 downsized cells cost 0.6 ps at the worst setup endpoint, which they do not touch,
 # for at most 0.14 mW (the breakdown's bound for downsizing every cell of the tile)
 export RECOVERY_DOWNSIZE = 0
-export RECOVERY_DELAY_CELLS = 1
+
+# Delay cells stay at the top. The routes of the joined nets move the clock arrival of registers near
+# them by up to 2 ps, and the constraints count the port delays from the latest register's arrival:
+# with 1,335 delay cells out, sign-off read the isp_valid input 1.9 ps and the axi_wdata inputs'
+# hold 0.2 ps below release 1.1, for 0.03 mW.
+export RECOVERY_DELAY_CELLS = 0
 
 # Committed views of the recovered top
 VIEW_COPY = views/ofe_top_recovery
