@@ -13,6 +13,20 @@ ofe_tile,setup_slack_ns,0.005055
 ofe_tile,synth_cells,37327
 ofe_tile,timed_endpoints,29028
 ofe_tile,wire_length_um,243916
+ofe_tile_recovery,bench_cycles,2963
+ofe_tile_recovery,bench_iteration_cycles,512
+ofe_tile_recovery,cell_area_um2,6397.05
+ofe_tile_recovery,core_area_um2,9020.27
+ofe_tile_recovery,die_area_um2,9233.2
+ofe_tile_recovery,excepted_endpoints,0
+ofe_tile_recovery,exceptions,4
+ofe_tile_recovery,hold_slack_ns,0.003843
+ofe_tile_recovery,period_ns,0.694
+ofe_tile_recovery,power_mw,28.0596
+ofe_tile_recovery,setup_slack_ns,0.005058
+ofe_tile_recovery,synth_cells,37327
+ofe_tile_recovery,timed_endpoints,29028
+ofe_tile_recovery,wire_length_um,243916
 ofe_top,bench_cycles,45752
 ofe_top,bench_iteration_cycles,525
 ofe_top,bench_warp_cycles,6227
@@ -49,3 +63,21 @@ ofe_top_eco,setup_slack_ns,0.01319
 ofe_top_eco,synth_cells,17321
 ofe_top_eco,timed_endpoints,69182
 ofe_top_eco,wire_length_um,1.22255e+06
+ofe_top_recovery,bench_cycles,45792
+ofe_top_recovery,bench_iteration_cycles,525
+ofe_top_recovery,bench_warp_cycles,6227
+ofe_top_recovery,bench_workload_from_ns,61
+ofe_top_recovery,bench_workload_to_ns,15309
+ofe_top_recovery,cell_area_um2,5259.27
+ofe_top_recovery,core_area_um2,237395
+ofe_top_recovery,die_area_um2,243298
+ofe_top_recovery,excepted_endpoints,16
+ofe_top_recovery,exceptions,7
+ofe_top_recovery,hold_slack_ns,0.007597
+ofe_top_recovery,max_delays_ns,0.694
+ofe_top_recovery,period_ns,0.694
+ofe_top_recovery,power_mw,496.051
+ofe_top_recovery,setup_slack_ns,0.01319
+ofe_top_recovery,synth_cells,17321
+ofe_top_recovery,timed_endpoints,69182
+ofe_top_recovery,wire_length_um,1.22255e+06
