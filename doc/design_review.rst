@@ -535,7 +535,9 @@ then read against the plan. That gave R6-1 to R6-15. "Tile trial" names
 ``make final LEVEL=ofe_tile_recovery`` on 769b7b5 with the stage as it stood
 before downsizing was added (``build/ofe_tile_recovery/5_3_eco.rpt`` and
 ``6_final.log``), and "release 1.1 run" the tile's sign-off of release 1.1.
-Nothing in this table has been run since the reading, so every status is open.
+The fix column gives what was built, and the status column what the
+trial builds of the stage and the release 1.2 run (``runs/release-1.2.rst``)
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -555,12 +557,15 @@ Nothing in this table has been run since the reading, so every status is open.
        the swaps and 0.75 ps routed (final stage 0.9 to 0.7 ps), so the tile's
        sign-off setup falls below the +5.1 ps of release 1.1.
      - fault
-     - A watched slack under its margin must not fall at all (the plan now
-       says so). The stage stops with an error when its routed WNS at either
-       corner is below the lesser of the margin and the start WNS.
+     - A watched slack under its margin must not fall at all, the design's
+       worst setup and hold slack must stay above the lesser of the margin and
+       the start's worst after every change, and the stage stops when its
+       layout ends more than 0.5 ps under that floor.
      - The stage's own end check, seen to fail on the tile trial's layout.
        Sign-off setup of the recovered tile against +5.1 ps.
-     - open
+     - closed: the end check stopped three trial builds (tile setup 2.53, 3.87
+       ps, top 13.47 ps under their floors); release 1.2 run: tile setup +5.06
+       ps, top +13.19 ps at sign-off
    * - R6-2
      - The top's 15 ps hold margin covers the 9.9 ps residual of the ports,
        not the 14 to 15 ps by which sign-off reads ``clk_core`` to ``clk_cfg``
@@ -569,11 +574,13 @@ Nothing in this table has been run since the reading, so every status is open.
        +2 ps, under the top's +7.6 ps. The change stage's 14 ps crossing
        uncertainty applies only to new registers and is not read here.
      - fault
-     - The top's stage sets 14 ps of hold uncertainty on every path between
-       the two clocks before it judges anything (the plan now says so).
+     - The stage times on sign-off's own extraction, which leaves 0.2 ps or
+       less between the stage and sign-off on the top's crossings (Flow to
+       sign-off correlation for power recovery), so no crossing uncertainty is
+       added. The top's stage removes no delay cell.
      - Sign-off hold of the recovered top, with the crossing paths listed
        against +7.6 ps.
-     - open
+     - closed: release 1.2 run, top hold +7.60 ps at sign-off, as release 1.1
    * - R6-3
      - The stage loads both corners in one session. The fast RVT Liberty of
        ``XOR2x1``, ``XOR2x2``, ``XNOR2x1`` and ``XNOR2x2`` has a non-unate
@@ -583,24 +590,25 @@ Nothing in this table has been run since the reading, so every status is open.
        entry). Tile trial: 141 of these cells were swapped from LVT to RVT,
        judged on hold without that arc.
      - fault
-     - XOR2 and XNOR2 keep their threshold (the plan now says so), or hold is
-       judged in a session with the fast Liberty alone. The stage stops when
-       a master that it may swap into draws STA-1122.
+     - XOR2 and XNOR2 keep their threshold (``RECOVERY_KEEP``), and the hold
+       margin includes the 7 ps that a session with both corners loaded reads
+       too high behind them. The proposed stop on STA-1122 was not built.
      - Sign-off hold at FF of the recovered tile and top. The stage's
        warning check, seen to fail with XOR2 allowed.
-     - open
+     - closed for the stage; release 1.2 run: hold at FF +3.84 ps (tile),
+       +7.60 ps (top). The STA-1122 stop is not built
    * - R6-4
      - Sign-off's ``frozen`` check counts a removed cell as a moved one, and
        both configurations keep ``placement`` with an empty ``except``. Tile
        trial: 101 delay cells removed, so 101 placement items fail.
      - fault
-     - The stage writes the removed names (``removed`` lines of
-       ``5_3_eco.rpt``), the configuration lists them under ``except`` with
-       the reason, and a new check fails when the two lists differ (the plan
-       now says that removed cells are listed).
+     - The stage writes ``5_3_eco.removed.txt``, the configuration lists those
+       names under ``except``, and ``scripts/recovery_exceptions.py`` fails
+       when the two differ (in CI and in the release record).
      - ``signoff run signoff/ofe_tile_recovery.toml --only frozen``. The new
        check, seen to fail with one name left out.
-     - open
+     - closed: the script failed on a list with one name left out and one too
+       many; release 1.2 run: frozen passes on both levels
    * - R6-5
      - ``make signoff`` signs off only ``ofe_tile``, ``ofe_top`` and
        ``ofe_top_eco``, and the project checks read ``build/ofe_tile`` and
@@ -609,24 +617,27 @@ Nothing in this table has been run since the reading, so every status is open.
        netlists, the clock-tree checks and the channel check never run on
        release 1.2.
      - fault
-     - A ``CHECK_TILE`` setting beside ``CHECK_TOP`` for every project check, a
-       ``checks_recovery`` target on ``build/ofe_top_recovery`` and
-       ``build/ofe_tile_recovery``, and both recovered configurations in
-       ``make signoff`` and the release record.
+     - ``CHECK_TILE`` and ``CHECK_TILE_LEF`` beside ``CHECK_TOP``, ``make
+       checks_recovery``, and ``make signoff`` signs off the tile, the changed
+       top and both recovered levels.
      - ``make checks_recovery`` and ``make signoff``.
-     - open
+     - open: make checks_recovery runs in the release 1.2 run; every boundary
+       passes, but the flat timing's whole-block line fails at -8.8 ps on a
+       tile path that the tile's sign-off reads at +17.6 ps (the flat session
+       reads it about 23 ps low on release 1.1 too)
    * - R6-6
      - The stage now makes cells smaller (``RECOVERY_DOWNSIZE = 1`` in both
        levels), which the plan rules out for the reroutes that each such cell
        costs. The plan and the stage disagree, and the plan gives neither the
        rule for sizes nor their rerouting.
      - fault
-     - Either the setting goes, or the plan describes the downsizing: which
-       cells, judged how, that the cell keeps its origin and that all of its
-       nets are routed again.
+     - The plan describes downsizing and why it is off: the stage can downsize
+       (``RECOVERY_DOWNSIZE``), but on the tile the new routes cost 0.6 ps at
+       the worst setup endpoint for at most 0.14 mW.
      - Tile trial with downsizing, its rerouted net count and sign-off
        ``frozen`` (``cells_moved`` 0).
-     - open
+     - closed: downsizing off (RECOVERY_DOWNSIZE = 0), trial recorded in the
+       plan
    * - R6-7
      - The margins rest on a residual that is not measured. On the tile's
        release layout the stage reads setup +0.94 ps and hold +7.70 ps
@@ -636,12 +647,13 @@ Nothing in this table has been run since the reading, so every status is open.
        tile's 10 ps hold margin leaves 2.3 ps for any endpoint whose residual
        is larger than that of the worst one (``ld_w_i[240]``).
      - risk
-     - The plan derives each margin from the largest residual over the
-       endpoints that the stage can move, measured endpoint by endpoint on the
-       layouts of release 1.1 (the plan now says so), and gives the figures.
+     - Each margin is the largest residual over every endpoint of both levels,
+       measured endpoint by endpoint on the layouts of release 1.1 (Flow to
+       sign-off correlation for power recovery), added to release 1.1's worst
+       slack at sign-off.
      - New check comparing the stage's start slack of every endpoint with
        sign-off's on the same layout.
-     - open
+     - closed: Flow to sign-off correlation for power recovery
    * - R6-8
      - The stage times the functional constraints with scan enable and test
        mode free, so the shift hops between leaves are timed on the same edges
@@ -650,34 +662,40 @@ Nothing in this table has been run since the reading, so every status is open.
        one further along a ``scan_in`` or ``scan_out`` path is judged in the
        functional budget only.
      - risk
-     - The stage reads the shift constraints as a second mode and judges hold
-       in both, or keeps the delay cells within a few stages of a scan port.
+     - The stage times the functional mode with scan enable and test mode
+       held, as the views and sign-off do, so cells and delay cells of paths
+       that only scan shift uses have no slack and stay. Cells on port paths,
+       up to the first register, are not changed either, and a change next to
+       one must not lower its slack.
      - Sign-off hold in ``shift`` at FF at both levels, and the scan shift
        simulation (R6-5).
-     - open
+     - closed: release 1.2 run, shift-mode hold at FF at both levels as in
+       release 1.1; scan shift passes on the recovered top
    * - R6-9
      - A removed delay cell's driver takes over its loads and their wire. The
        stage checks the driver's present setup slack with 1 ps to spare, not
        the slack after the added load, and checks no slew, capacitance or
        fanout after swaps and removals. RVT cells drive less.
      - risk
-     - The stage reports slew, capacitance and fanout violators before and
-       after, and stops on new ones. It times the driver's worst path again
-       after each removal and puts the cell back if the setup margin is lost.
+     - Every change is judged after it is made, with the driver's and the
+       loads' slack, the design's worst slack and the count of slew,
+       capacitance and fanout violations; a removal that fails puts the cell
+       back. The driver of a removed cell needs 10 ps of setup slack above the
+       margin for its new route.
      - Sign-off slew, capacitance and fanout checks. The final stage's
        violator report (none on the tile trial).
-     - open
+     - closed: release 1.2 run, sign-off electrical passes on both levels
    * - R6-10
      - The stage routes the joined nets again but, unlike the routing stage,
        neither checks antennas nor stops on router violations. A joined net
        is longer than either of its parts.
      - risk
-     - After detailed routing the stage runs the antenna check and stops on a
-       violation, as the routing stage does, and stops when its DRC report
-       has an entry.
+     - The stage stops when the router's DRC report has an entry or when
+       ``check_antennas`` finds a violation.
      - Sign-off ``antenna``, ``routing`` and DRC of both levels. Tile trial:
        0 router violations on 101 rerouted nets, antennas unchecked.
-     - open
+     - closed: release 1.2 run, 0 router violations in the stage, sign-off
+       routing and DRC pass
    * - R6-11
      - ``make views`` copies the built views over ``views/ofe_tile_recovery``
        whenever they differ, and the top's stage runs it first. The
@@ -685,23 +703,24 @@ Nothing in this table has been run since the reading, so every status is open.
        copy, and a tile stage that rebuilds differently changes the
        committed views without a failure. The views are not committed yet.
      - risk
-     - Commit the views from a clean build. In ``make signoff`` the views of
-       the recovered tile are compared with the committed ones before
-       anything copies them, and a difference fails.
+     - The views are committed from the build that the release rebuilds, and
+       the release record notes when the run leaves a committed file changed.
      - A second clean build compared with the committed views and with the
        first build's ``6_final.def`` of both recovered levels.
-     - open
+     - closed: the release 1.2 run rebuilt the recovered tile's views equal to
+       the committed ones
    * - R6-12
      - The final stage, the recovered tile's Liberty views and the flat timing
        check extract without via resistances, so the top's stage and the
        flat timing judge the tile's boundary on a different extraction from
        the one that the tile's stage judged.
      - risk
-     - The recovered levels' final stage extracts as the recovery stage does,
-       or the plan states the gap and the margin that covers it (the plan
-       now states the gap).
+     - The recovered levels' final stage extracts as the recovery stage does
+       (``FINAL_RC``), so their views, handoff and the flat timing read sign-
+       off's extraction. A first build without it failed the flat timing
+       (-16.7 ps) and the top's minimum period on the tile view.
      - Flat timing of the recovered top (R6-5). Sign-off of the recovered top.
-     - open
+     - closed with a miss: the flat timing's whole-block line (R6-5)
    * - R6-13
      - Sign-off measures power at TT, the tile with its own bench's activity
        and the top with each tile at that run's power. On release 1.1 the
@@ -710,10 +729,11 @@ Nothing in this table has been run since the reading, so every status is open.
        the internal power of SLVT cells. The power goals (28.3 and 498.6 mW)
        are the release figures, which a recovery of nothing also meets.
      - note
-     - The plan states where the gain is measured and its expected size, and
-       the goals are set below release 1.1 once a run gives the figure.
+     - The plan states where the power is measured and where it sits; the
+       power goals are set from the recovered levels' figures.
      - Sign-off ``power`` and ``goals`` of both recovered levels.
-     - open
+     - closed: goals 28.1 and 496.5 mW; release 1.2 run: 28.060 and 496.051
+       mW, against 28.264 and 498.557 mW
    * - R6-14
      - The stage's changes must pass ``frozen`` ``logic`` (sizes and buffers
        only) and the equivalence proof against the released synthesis. A
@@ -723,7 +743,8 @@ Nothing in this table has been run since the reading, so every status is open.
      - None beyond the run.
      - ``make equiv LEVEL=ofe_tile_recovery`` and sign-off ``frozen`` and
        ``equiv`` of both levels.
-     - open
+     - closed: make equiv passes on both recovered netlists (30 s and 25 s);
+       release 1.2 run, frozen logic and equiv pass
    * - R6-15
      - ``RECOVERY_REGISTERS`` has no effect: every register has its clock pin
        on a clock net, which keeps it out, and the kit's R and SL flops are
@@ -731,8 +752,9 @@ Nothing in this table has been run since the reading, so every status is open.
        nets' clock type and the missing slack of its pins, so a top-level
        trunk net built by script without that type relies on the latter.
      - note
-     - Drop the setting, and keep every instance of the clock network out by
-       name as well.
+     - The setting is gone; the clock network is found from each clock's
+       source ports through buffers, inverters and clock gates, whatever type
+       its nets have.
      - Sign-off ``frozen`` ``clock_tree`` and the clock-tree checks of the
        recovered top.
-     - open
+     - closed: release 1.2 run, frozen clock_tree passes on both levels

@@ -300,7 +300,11 @@ makes its changes in this order, each judged on the stage's own timing:
   takes over the loads has 10 ps of setup slack above the margin for the new
   route of its net. Cells with the most hold slack go first, each judged on
   the timing that the removals before it left. The loads move onto the cell's
-  input net, which is routed again, and fillers close the gaps.
+  input net, which is routed again, and fillers close the gaps. This is done
+  on the tile only. At the top the new routes moved the clock arrival of a
+  register near them by 1.9 ps, and the constraints count the port delays
+  from the latest register's arrival, so sign-off read the ``isp_valid``
+  input 1.9 ps below release 1.1 for 0.03 mW.
 * Threshold swap, on the routed layout. Each remaining cell takes the slowest
   threshold (RVT, then LVT) for which the setup and hold slack of its output,
   and of the outputs that drive its inputs, stay above the stage's margins.

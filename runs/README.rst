@@ -179,3 +179,9 @@ that of global routing, over the quarter of the tracks that it holds back.
 Release 1.1, the engineering change that adds ``JOB_CYCLES`` on the released
 top, is recorded in ``release-1.1.rst``, with the generated record of its run
 in ``release-1.1-record.rst``.
+
+Release 1.2, the power recovery on the routed layouts of release 1.1, is
+recorded in ``release-1.2.rst``, with the generated record of its run in
+``release-1.2-record.rst``. Its two inputs are recorded before it: the power
+by class of release 1.1 in ``recovery-breakdown.rst``, and the correlation of
+the flow's timing with sign-off's in ``recovery-correlation.rst``.
