@@ -31,8 +31,10 @@ SIM_OPTIONS = --threads $(THREADS)
 SIM_NETLIST_OPTIONS = -nospecify
 SIM_VERILATE = poppy verilate
 
-# Static timing of the project's own checks, in the place-and-route tool
+# Static timing of the project's own checks, in the place-and-route tool, with the delay model that
+# the hooks set (sign-off's by default: inputs one by one)
 TIMER = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+export TIMER_HOOKS = tools/timer_hooks.tcl
 
 # Equivalence
 EQUIV = eqcheck
