@@ -121,9 +121,14 @@ CHECK_XCHECK_BENCH ?= tb/xcheck/ofe_xcheck_tb.sv
 CHECK_TILE ?= build/ofe_tile
 CHECK_TILE_LEF ?= views/ofe_tile.lef
 CHECK_SIM = SIM="$(SIM)" SIM_TOP_OPTION="$(SIM_TOP_OPTION)" SIM_SEED="$(SIM_SEED)" SIM_OPTIONS="$(SIM_OPTIONS)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)"
-FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_TOP)/6_final.v TILE_NETLIST=$(CHECK_TILE)/6_final.v TOP_SPEF=$(CHECK_TOP)/6_final.spef \
+# Flat timing and the top's clock tree read sign-off's netlists and its parasitics of each corner, as
+# sign-off times each level, so the sign-off runs of both levels come first
+CHECK_SIGNOFF_TOP ?= build/signoff/$(CHECK_NAME)
+CHECK_SIGNOFF_TILE ?= build/signoff/$(notdir $(CHECK_TILE))
+FLAT_INPUTS = LEVEL=ofe_top TOP_NETLIST=$(CHECK_SIGNOFF_TOP)/layout/final.v TILE_NETLIST=$(CHECK_SIGNOFF_TILE)/layout/final.v \
+  TOP_SPEF=$(CHECK_SIGNOFF_TOP)/parasitics/$$spef.spef TILE_SPEF=$(CHECK_SIGNOFF_TILE)/parasitics/$$spef.spef \
   FLAT_REPORT=build/checks/flat_timing_$(CHECK_NAME)_$$corner.rpt \
-  TILE_SPEF=$(CHECK_TILE)/6_final.spef SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
+  SDC=constraints/ofe_top.func.sdc SRAM_LIBS="$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x64.lib"
 
 .PHONY: xcheck xcheck_netlist flat_timing clock_tree clock_tree_tile scan_shift channel checks checks_eco checks_recovery
 
@@ -134,7 +139,8 @@ xcheck_netlist:
 	$(CHECK_SIM) scripts/checks/xcheck.sh --netlist build/ofe_top/1_synth.v --netlist build/ofe_tile/6_final.v
 
 flat_timing clock_tree:
-	status=0; for corner in slow fast; do $(FLAT_INPUTS) CORNER=$$corner $(TIMER) scripts/checks/$@.tcl || status=1; done; exit $$status
+	status=0; for corner in slow fast; do spef=$$(test $$corner = slow && echo SS || echo FF); \
+	  $(FLAT_INPUTS) CORNER=$$corner $(TIMER) scripts/checks/$@.tcl || status=1; done; exit $$status
 
 clock_tree_tile:
 	status=0; for corner in slow fast; do LEVEL=ofe_tile TILE_NETLIST=$(CHECK_TILE)/6_final.v TILE_SPEF=$(CHECK_TILE)/6_final.spef SDC=constraints/ofe_tile.func.sdc CORNER=$$corner $(TIMER) scripts/checks/clock_tree.tcl || status=1; done; exit $$status
@@ -170,14 +176,16 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Release 1.2 through the sign-off command: both levels of release 1.0 rebuilt and checked against
+# Release 1.2.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
 # its checksums, the change of release 1.1 applied to the released top, both recovery stages, the
 # four configurations signed off (the tile beside the layouts, then the changed top and the recovered
-# tile beside the recovered top's layout and the lane mutant proofs, then the recovered top beside the
-# project checks on it), the power breakdown of each level before and after recovery, the handoff of
-# the recovered levels, and the run's record in build/release-1.2.rst. The released top of 1.0 is
-# rebuilt byte for byte and was signed off in release 1.1's run, so it is not signed off again. A
-# release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the released figures.
+# tile beside the recovered top's layout, then the recovered top beside the lane mutant proofs), the
+# project checks on the recovered top once both recovered levels are signed off (flat timing reads
+# their sign-off netlists and parasitics), the power breakdown of each level before and after
+# recovery, the handoff of the recovered levels, and the run's record in build/release-1.2.1.rst. The
+# released top of 1.0 is rebuilt byte for byte and was signed off in release 1.1's run, so it is not
+# signed off again. A release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the
+# released figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES = ofe_tile ofe_top_eco ofe_tile_recovery ofe_top_recovery
 SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES) ofe_top)
@@ -249,12 +257,12 @@ signoff:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile || status=1; \
 	$(MAKE) -k -j 3 signoff_ofe_tile layout_tops layout_tile_recovery || status=1; \
 	$(MAKE) -k -j 4 signoff_ofe_top_eco signoff_ofe_tile_recovery layout_top_recovery breakdown_ofe_tile || status=1; \
-	$(MAKE) -k -j 5 signoff_ofe_top_recovery check_log_recovery lane_mutants_log breakdown_ofe_top_eco breakdown_ofe_tile_recovery || status=1; \
-	$(MAKE) -k -j 2 breakdown_ofe_top_recovery handoff_recovery || status=1; \
-	python3 scripts/recovery_record.py --release 1.2 --levels $(SIGNOFF_NAMES) \
+	$(MAKE) -k -j 4 signoff_ofe_top_recovery lane_mutants_log breakdown_ofe_top_eco breakdown_ofe_tile_recovery || status=1; \
+	$(MAKE) -k -j 3 check_log_recovery breakdown_ofe_top_recovery handoff_recovery || status=1; \
+	python3 scripts/recovery_record.py --release 1.2.1 --levels $(SIGNOFF_NAMES) \
 	  --pair ofe_tile:ofe_tile_recovery --pair ofe_top_eco:ofe_top_recovery \
 	  --checks "recovered top=build/checks_recovery.log" "lane mutant proofs=build/lane_mutants.log" \
-	  --rebuild-log build/release_check.log --out build/release-1.2.rst || status=1; \
+	  --rebuild-log build/release_check.log --out build/release-1.2.1.rst || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the

@@ -27,6 +27,21 @@ if {$level ni {ofe_top ofe_tile}} {
   stop "LEVEL must be ofe_top or ofe_tile, not $level"
 }
 
+# Time as sign-off's timer does. The place-and-route tool's timer by default times the inputs of a
+# gate that carry one signal as switching together, a model that sign-off's timer does not have.
+# In the flat hierarchy it added up to 24 ps to paths inside a tile that it did not add to the same
+# paths timed in the tile alone (the failure of release 1.2's flat timing; Flat timing against
+# sign-off). The timer's hooks (TIMER_HOOKS) set the model; TIMER_MODEL=own leaves the timer as it
+# comes, for comparison only.
+set hooks [setting TIMER_HOOKS]
+if {![file isfile $hooks]} {
+  stop "the timer's hooks $hooks are missing"
+}
+source $hooks
+set timer_model [setting TIMER_MODEL signoff]
+timer_delay_model $timer_model
+puts "$::check: the timer's delay model is '$timer_model'"
+
 # Read the libraries of one corner, with the SRAMs' typical views
 set libraries [setting [expr {$corner eq "slow" ? "LIB_SLOW" : "LIB_FAST"}]]
 if {$level eq "ofe_top"} {
@@ -117,21 +132,36 @@ if {$dry_run eq "none"} {
 set sdc [setting SDC]
 if {$level eq "ofe_top"} {
   set keep_top {
-if {[info commands ::clock_arrival::sinks] eq ""} {
-  error "flat timing: the helper defines no ::clock_arrival::sinks"
-}
-catch {rename ::clock_arrival::sinks_all ""}
-rename ::clock_arrival::sinks ::clock_arrival::sinks_all
-proc ::clock_arrival::sinks {clock} {
-  set kept {}
-  dict for {corner pins} [::clock_arrival::sinks_all $clock] {
-    dict for {pin time} $pins {
-      if {[string first / [get_full_name [$pin instance]]] < 0} {
-        dict set kept $corner $pin $time
+if {[info commands ::clock_arrival::sinks] ne ""} {
+  catch {rename ::clock_arrival::sinks_all ""}
+  rename ::clock_arrival::sinks ::clock_arrival::sinks_all
+  proc ::clock_arrival::sinks {clock} {
+    set kept {}
+    dict for {corner pins} [::clock_arrival::sinks_all $clock] {
+      dict for {pin time} $pins {
+        if {[string first / [get_full_name [$pin instance]]] < 0} {
+          dict set kept $corner $pin $time
+        }
       }
     }
+    return $kept
   }
-  return $kept
+} elseif {[info commands ::clock_arrival::latencies] ne ""} {
+  catch {rename ::clock_arrival::latencies_all ""}
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+      dict for {pin corners} $pins {
+        if {[string first / [sta::get_full_name [$pin instance]]] < 0} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    return $kept
+  }
+} else {
+  error "flat timing: the helper defines neither ::clock_arrival::sinks nor ::clock_arrival::latencies"
 }
 }
   set copy build/checks/[file rootname [file tail $sdc]].flat.sdc
