@@ -40,13 +40,20 @@ max = 0
 figure = "cells_removed"
 max = 3
 
+# A threshold swap changes a cell's master and nothing else, and sign-off counts it as a resized
+# cell. The stage swaps only its candidates, each at most once: the cells outside the clock network,
+# the registers, XOR2 and XNOR2 and the port paths, 17,029 of them on release 1.1's layout
+# (build/ofe_tile_recovery/5_3_eco.rpt, line 'threshold: N candidates').
 [[goal]]
 figure = "cells_resized"
-min = 0
+max = 17029
 
+# The stage routes again only the nets that a removed delay cell joins: its input net takes over
+# the loads of its output net, and sign-off counts both as rerouted. No other net may change.
 [[goal]]
-figure = "nets_rerouted"
-min = 0
+figure = "rerouted_beyond_removals"
+value = "nets_rerouted - 2 * cells_removed"
+max = 0
 [[mode]]
 name = "func"
 sdc = ["constraints/ofe_tile.func.sdc"]
