@@ -11,9 +11,17 @@ its entry below, tie the registers that it changes to the original's at the ages
 A control is a mutant that does change an output; it passes only when the bounded check finds the difference at
 an output of the pair, with no relations added. Controls show that the pair, its start and its rate leave room for
 a difference. A third kind of entry gives a proved mutant a wrong relation, and passes only when the proof fails
-on that relation.
+on that relation. With --without-mutant a control runs with its mutant taken out (the copy is the original under
+another name): it must then find no difference, and the entry fails.
 
-Usage: tests/lane_mutants.py [--only NAME ...] [--out DIR] [--timeout S] [--jobs N]
+Where the time goes: the proof tool's log (sby.out) gives the solver's elapsed time at each step. A control that
+compared all six outputs in one run spent its time in the solver, which had to show at every step that every
+output still agreed, the state and flow outputs above all, before it found the difference at one of them. A
+control now runs one bounded check for each output, side by side, to the same bound; together they compare the
+same six outputs, and the first that finds a difference ends the others. Each run's line gives its last step and
+the solver's elapsed time there.
+
+Usage: tests/lane_mutants.py [--only NAME ...] [--out DIR] [--timeout S] [--jobs N] [--without-mutant]
 """
 
 import argparse
@@ -31,6 +39,13 @@ SOURCES = ["rtl/ofe_lane_pkg.sv", "rtl/ofe_clk_gate.sv", "tb/cells/ICGx2_ASAP7_7
            "rtl/ofe_lane.sv"]
 PAIR = "tb/proofs/ofe_lane_pair.sv"
 OUTPUTS = ["a_valid", "a_state", "a_duals", "a_relaxed", "a_back_valid", "a_flow"]
+# The engines of the proof tool. A control's bounded check leaves out the check of the assumptions alone at each
+# step, which only guards against assumptions that contradict each other: under such assumptions a control finds
+# no difference and fails
+PROOF_ENGINE = "smtbmc yices"
+CONTROL_ENGINE = "smtbmc --nopresat yices"
+# Steps of a control's bounded check, from 0; each control's difference first shows at step 19
+CONTROL_DEPTH = 24
 REGISTER_TYPES = ("$dff", "$dlatch")
 
 # The formal front end does not take the implication of a_front_rate, so both copies carry the same rule as a
@@ -179,8 +194,9 @@ def replace_once(text, old, new, where):
     return text.replace(old, new)
 
 
-def write_copies(entry, work):
-    """Write the original and the mutated copies into work/src and return the file list."""
+def write_copies(entry, work, mutate=True):
+    """Write the original and the mutated copies into work/src and return the file list; without mutate, the copy
+    differs from the original only in its module names."""
     src = os.path.join(work, "src")
     os.makedirs(src)
     texts = {}
@@ -194,10 +210,14 @@ def write_copies(entry, work):
     if entry.get("rsqrt_copy"):
         mutated["ofe_rsqrt.sv"] = replace_once(texts["ofe_rsqrt.sv"], "\nmodule ofe_rsqrt (", "\nmodule ofe_rsqrt_mut (",
                                                "ofe_rsqrt.sv")
-    for name, old, new in entry["edits"]:
+    for name, old, new in (entry["edits"] if mutate else []):
         if name not in mutated:
             fail(f"{entry['name']}: an edit of {name}, which the entry does not copy")
         mutated[name] = replace_once(mutated[name], old, new, f"{entry['name']}: {name}")
+    if not mutate:
+        # The edits must still apply, so that the entry is the one named, but the copy keeps the original's text
+        for name, old, new in entry["edits"]:
+            replace_once(mutated[name], old, new, f"{entry['name']}: {name}")
 
     files = []
     for name, text in texts.items():
@@ -278,22 +298,26 @@ def write_includes(entry, work, common, latches, proof):
     return len(equal)
 
 
-def write_job(work, files, proof, timeout):
-    """Write the pair as one flattened netlist with the products shared, and the job of the proof tool."""
-    src = os.path.join(work, "src")
+def write_job(work, files, proof, timeout, checked=None):
+    """Write the pair as one flattened netlist with the products shared, and the job of the proof tool, into work.
+    checked is the pair's CHECKED mask (all outputs when None)."""
+    src = os.path.join(os.path.dirname(work) if checked is not None else work, "src")
     netlist = os.path.join(work, "pair.il")
-    script = (f"read_slang --top ofe_lane_pair {' '.join(files)}; hierarchy -top ofe_lane_pair; proc; flatten; "
-              f"opt_clean; write_rtlil {netlist}")
+    parameter = f"-G CHECKED={checked} " if checked is not None else ""
+    script = (f"read_slang {parameter}--top ofe_lane_pair {' '.join(files)}; hierarchy -top ofe_lane_pair; proc; "
+              f"flatten; opt_clean; write_rtlil {netlist}")
     result = subprocess.run(["yosys", "-q", "-p", script], cwd=src, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(netlist):
         fail(f"the pair could not be read: {(result.stdout + result.stderr).strip()[-800:]}")
     shared = share_products(netlist, os.path.join(work, "pair_shared.il"))
     netlist = os.path.join(work, "pair_shared.il")
-    # A step is half a clock cycle. The proof's induction spans two cycles; a control runs 24 cycles, past a
-    # pixel's front and back
-    mode = ["mode prove", "depth 4"] if proof else ["mode bmc", "depth 48"]
+    # A step is half a clock cycle. The proof's induction spans two cycles. Each control's difference first shows
+    # at step 19, where a pixel taken at the first cycle after reset reaches the outputs; a control runs to step
+    # 23, four steps past it
+    mode = ["mode prove", "depth 4"] if proof else ["mode bmc", f"depth {CONTROL_DEPTH}"]
+    engine = PROOF_ENGINE if proof else CONTROL_ENGINE
     lines = ["[options]", *mode, "multiclock on", f"timeout {timeout}", "",
-             "[engines]", "smtbmc yices", "", "[script]", f"read_rtlil {os.path.basename(netlist)}",
+             "[engines]", engine, "", "[script]", f"read_rtlil {os.path.basename(netlist)}",
              "prep -top ofe_lane_pair", "", "[files]", os.path.basename(netlist)]
     with open(os.path.join(work, "job.sby"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -435,13 +459,76 @@ def share_products(il_in, il_out):
     return len(pairs)
 
 
-def run_entry(entry, out, timeout):
+def solver_times(log):
+    """The solver's elapsed seconds at the start of each step's check, from the proof tool's log."""
+    times = {}
+    for hours, minutes, seconds, step in re.findall(r"##\s+(\d+):(\d+):(\d+)\s+Checking assertions in step (\d+)",
+                                                     log):
+        times[int(step)] = 3600 * int(hours) + 60 * int(minutes) + int(seconds)
+    return times
+
+
+def run_control(entry, work, files, timeout, mutate):
+    """A control's bounded check, one run for each output, side by side; the first run that finds a difference
+    ends the others. Together they compare the six outputs, to the same bound, as one run comparing all of them
+    did; one run a output spares the solver the proof, at every step, that the outputs where no difference shows
+    yet still agree, which took most of a run comparing all six (the state and flow outputs above all)."""
+    runs = {}
+    for index, name in enumerate(OUTPUTS):
+        folder = os.path.join(work, name)
+        os.makedirs(folder)
+        shared = write_job(folder, files, False, timeout, checked=1 << index)
+        runs[name] = folder
+    say(f"{entry['name']}: {shared} products of the copy take the original's result when their operands agree; "
+        f"one bounded check for each of the {len(OUTPUTS)} outputs, to step {CONTROL_DEPTH - 1}")
+    start = time.time()
+    outputs = {name: open(os.path.join(folder, "sby.out"), "w") for name, folder in runs.items()}
+    processes = {name: subprocess.Popen(["sby", "-f", "job.sby"], cwd=folder, stdout=outputs[name],
+                                        stderr=subprocess.STDOUT, start_new_session=True)
+                 for name, folder in runs.items()}
+    logs, found = {}, None
+    while processes:
+        for name, process in list(processes.items()):
+            if process.poll() is None:
+                continue
+            del processes[name]
+            outputs[name].close()
+            with open(os.path.join(runs[name], "sby.out")) as handle:
+                logs[name] = handle.read()
+            failed = re.findall(r"failed assertion \S+?\.(\w+) at \S+(?: step (\d+))?", logs[name])
+            if found is None and any(assertion == name for assertion, _ in failed):
+                step = next(step for assertion, step in failed if assertion == name)
+                found = (name, step, time.time() - start)
+                for other in processes.values():
+                    try:
+                        os.killpg(other.pid, 15)
+                    except ProcessLookupError:
+                        pass
+        time.sleep(1)
+    seconds = time.time() - start
+    for name in OUTPUTS:
+        log = logs.get(name, "")
+        done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
+        times = solver_times(log)
+        reached = f", last step checked {max(times)} from {times[max(times)]} s" if times else ""
+        status = done[-1][0] if done else ("stopped" if found and found[0] != name else "no result")
+        say(f"{entry['name']}: {name}: {status}{reached} ({runs[name]}/sby.out)")
+    if found is None:
+        fail(f"{entry['name']}: no run found a difference at its output within {seconds:.0f} s")
+    say(f"{entry['name']}: differs at {found[0]} in step {found[1]} from the start, after {found[2]:.0f} s, "
+        f"as expected")
+
+
+def run_entry(entry, out, timeout, mutate=True):
     work = os.path.join(out, entry["name"])
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     proof = entry["verdict"] in ("equal", "refuted")
-    say(f"{entry['name']}: {entry['mutant']}, expected {entry['verdict']}")
-    files = write_copies(entry, work)
+    if not mutate and proof:
+        fail(f"{entry['name']}: only a control runs without its mutant")
+    say(f"{entry['name']}: {entry['mutant']}, expected {entry['verdict']}"
+        + ("" if mutate else "; run WITHOUT the mutant, so it must find no difference and fail"))
+    files = write_copies(entry, work, mutate)
     original, latches = registers(work, files, "ofe_lane")
     mutated, _ = registers(work, files, "ofe_lane_mut")
     common = original & mutated
@@ -451,6 +538,9 @@ def run_entry(entry, out, timeout):
     equal = write_includes(entry, work, common, latches, proof)
     say(f"{entry['name']}: {len(original)} registers in the original, {len(mutated)} in the copy, "
         f"{len(common)} in both; {equal} asserted equal")
+    if not proof and entry["verdict"] == "differs":
+        run_control(entry, work, files, timeout, mutate)
+        return
     shared = write_job(work, files, proof, timeout)
     say(f"{entry['name']}: {shared} products of the copy take the original's result when their operands agree")
 
@@ -462,6 +552,11 @@ def run_entry(entry, out, timeout):
     seconds = time.time() - start
     done = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
     say(f"{entry['name']}: finished in {seconds:.0f} s: {done[-1][0] if done else 'no result'}")
+    times = solver_times(log)
+    if times:
+        last = max(times)
+        before = f", step {last - 1} at {times[last - 1]} s" if last - 1 in times else ""
+        say(f"{entry['name']}: solver: step {last} checked from {times[last]} s{before} (sby.out)")
     if not done:
         fail(f"{entry['name']}: the proof tool gave no result (see {work}/sby.out)")
     status = done[-1][0]
@@ -476,6 +571,7 @@ def run_entry(entry, out, timeout):
         return
     expected = OUTPUTS if entry["verdict"] == "differs" else entry["refutes"]
     hits = [(name, step) for name, step in failed if name in expected]
+
     # A difference must be found from the start; a wrong relation may also fail the induction step alone
     allowed = ("FAIL",) if entry["verdict"] == "differs" else ("FAIL", "UNKNOWN")
     if status not in allowed or not hits:
@@ -492,8 +588,15 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "lane_mutants"))
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each entry")
     parser.add_argument("--jobs", type=int, default=3, help="entries run side by side (a proof takes two cores, a control one)")
+    parser.add_argument("--without-mutant", action="store_true",
+                        help="run the controls named by --only with their mutants taken out; each must fail")
     args = parser.parse_args()
-    for tool in ("yosys", "sby", "yices-smt2"):
+    if args.without_mutant and (not args.only or any(entry["verdict"] != "differs" for entry in ENTRIES
+                                                     if entry["name"] in args.only)):
+        say("--without-mutant takes controls only, named with --only")
+        say("FAIL")
+        return 1
+    for tool in ("yosys", "sby", "yices-smt2", "z3"):
         if shutil.which(tool) is None:
             say(f"missing {tool}")
             say("FAIL")
@@ -512,7 +615,7 @@ def main():
 
     def run(entry):
         try:
-            run_entry(entry, out, args.timeout)
+            run_entry(entry, out, args.timeout, not args.without_mutant)
             return None
         except Failure as failure:
             say(f"FAIL: {failure}")

@@ -13,6 +13,11 @@
 
 module ofe_lane_pair
   import ofe_lane_pkg::*;
+#(
+  // The outputs that the assertions compare, one bit each in the order valid, state, duals, relaxed, back valid,
+  // flow: all of them by default. A control's bounded check compares one output a run, in six runs side by side.
+  parameter bit [5:0] CHECKED = 6'b111111
+)
 (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -118,12 +123,12 @@ module ofe_lane_pair
   // Every output agrees from the first clock edge on
   always_comb begin
     if (!first_q) begin
-      a_valid: assert (valid[0] == valid[1]);
-      a_state: assert (state[0] == state[1]);
-      a_duals: assert (duals[0] == duals[1]);
-      a_relaxed: assert (relaxed[0] == relaxed[1]);
-      a_back_valid: assert (back_valid[0] == back_valid[1]);
-      a_flow: assert (flow[0] == flow[1]);
+      if (CHECKED[0]) a_valid: assert (valid[0] == valid[1]);
+      if (CHECKED[1]) a_state: assert (state[0] == state[1]);
+      if (CHECKED[2]) a_duals: assert (duals[0] == duals[1]);
+      if (CHECKED[3]) a_relaxed: assert (relaxed[0] == relaxed[1]);
+      if (CHECKED[4]) a_back_valid: assert (back_valid[0] == back_valid[1]);
+      if (CHECKED[5]) a_flow: assert (flow[0] == flow[1]);
     end
   end
 
