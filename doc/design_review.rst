@@ -621,10 +621,11 @@ showed.
        checks_recovery``, and ``make signoff`` signs off the tile, the changed
        top and both recovered levels.
      - ``make checks_recovery`` and ``make signoff``.
-     - open: make checks_recovery runs in the release 1.2 run; every boundary
-       passes, but the flat timing's whole-block line fails at -8.8 ps on a
-       tile path that the tile's sign-off reads at +17.6 ps (the flat session
-       reads it about 23 ps low on release 1.1 too)
+     - closed: the whole-block failure of the release 1.2 run came from the
+       flat check's own delay model (R7-1); with sign-off's model and
+       parasitics the flat timing of releases 1.1 and 1.2 passes at both
+       corners (Flat timing against sign-off), and make checks_recovery
+       passes in the release 1.2.1 run (REL121_CHECKS)
    * - R6-6
      - The stage now makes cells smaller (``RECOVERY_DOWNSIZE = 1`` in both
        levels), which the plan rules out for the reroutes that each such cell
@@ -758,3 +759,94 @@ showed.
      - Sign-off ``frozen`` ``clock_tree`` and the clock-tree checks of the
        recovered top.
      - closed: release 1.2 run, frozen clock_tree passes on both levels
+
+Release 1.2.1
+-------------
+
+Release 1.2's run exited with 2 on two project checks, and its records were
+read again for what they leave open. That gave R7-1 to R7-5. The status
+column gives what the records Flat timing against sign-off, Flow to sign-off
+correlation for power recovery and the release 1.2.1 run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 6 24 24 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R7-1
+     - The flat timing check timed the hierarchy in the router's timer as it
+       comes, which slows a gate whose inputs are reached by one signal for
+       their simultaneous switching. Sign-off's timer has no such model, and
+       the router's timer applied it to the same tile paths differently alone
+       and in each tile: tile 2's ``relax_g_q[10]`` read +36.7 ps flat against
+       +60.5 ps alone and +67.7 ps at sign-off on release 1.1, and -8.8 ps
+       against +17.6 ps on release 1.2. The check also read the router's own
+       extraction, of one corner, at both corners.
+     - fault
+     - The flat and clock-tree checks set sign-off's delay model through the
+       timer's hooks and read both levels' sign-off netlists and parasitics
+       of each corner; the recovered top's checks run after both recovered
+       levels are signed off.
+     - Flat timing against sign-off: five sessions, the check seen to fail
+       on four bad inputs, and run on releases 1.1 and 1.2.
+     - closed: every reported path reads as sign-off's tile within 0.7 ps;
+       flat timing passes on 1.1 and 1.2 at both corners (setup WNS +5.1 ps,
+       hold WNS +7.3 ps); release 1.2.1 run REL121_FLAT
+   * - R7-2
+     - The lane mutant controls took 750 to 928 s of their 1,200 s time-out
+       alone and timed out under load. The proof tool's logs put the time in
+       the solver, which at every step of one run had to show that all six
+       outputs still agreed, the state and flow outputs above all, before it
+       found the difference at step 19.
+     - fault
+     - Each control runs one bounded check for each output, side by side, to
+       the same bound (step 23); together they compare the same six outputs,
+       and the first that finds the difference ends the others.
+     - ``make lane_mutants``; each control run once with its mutant taken
+       out (``--without-mutant``).
+     - closed: 91 to 146 s under a load of 12 (two runs); release 1.2.1 run
+       REL121_LANE; without its mutant REL121_WO
+   * - R7-3
+     - The goals ``cells_resized`` and ``nets_rerouted`` of both recovered
+       configurations had ``min = 0`` and could never fail.
+     - fault
+     - ``cells_resized`` is bounded by the stage's candidates (17,029 on the
+       tile, 6,399 on the top), and a formula bounds the rerouted nets to two
+       for each removed delay cell.
+     - Sign-off ``goals``; a copy of the tile's configuration with bounds of
+       7,000 and -1 fails both.
+     - closed: seen to fail (7,786 resized, 0 beyond removals); release
+       1.2.1 run REL121_GOALS
+   * - R7-4
+     - The residual between the recovery stage's timing and sign-off's was
+       measured on the layouts of release 1.1 only.
+     - risk
+     - Measured on the recovered layouts with the same scripts.
+     - Flow to sign-off correlation for power recovery, section On the
+       recovered layouts of release 1.2.
+     - closed: largest 1.02 ps setup, 6.84 ps hold with both corners in one
+       session (0.78 ps with one), inside the stage's 2 and 7 ps margins
+   * - R7-5
+     - The recovered tile's ``except`` list names ``rebuffer43846`` among the
+       removed hold delay cells, which the others' names (``hold*``) do not
+       explain.
+     - note
+     - It was an ``HB1xp67_ASAP7_75t_L``, a buffer of the kit's hold delay
+       family, that the router's setup repair after detailed routing put in
+       at release 1.0 (it first appears in ``5_2_route``, named by that
+       repair). The stage picks delay cells by master (``HOLD_CELLS``), not
+       by name, and judged it as any other: each load kept its hold slack
+       above the margin without it, and its driver had the setup slack for
+       the joined net. A buffer's removal leaves the function as it is, and
+       the frozen rule keeps the logic (sizes and buffers may change) with the
+       removed cell listed under ``except`` for the placement.
+     - Sign-off ``frozen`` (logic, placement) and ``equiv`` of the recovered
+       tile; ``scripts/recovery_exceptions.py``.
+     - closed: release 1.2 run, frozen and equiv pass; the except list equals
+       the stage's removed cells
+

@@ -207,5 +207,45 @@ both fail:
    compare: bad.tsv:5: cannot read 'five' as a number
    correlation: FAIL: build/signoff/ofe_tile has no report.json, so its run has not finished
 
-Unchecked: the residual on a layout that the recovery has changed, the shift
-mode, the typical corner, and the cause of the router's different hold paths.
+Unchecked here: the shift mode, the typical corner, and the cause of the
+router's different hold paths. The residual on the recovered layouts follows.
+
+On the recovered layouts of release 1.2
+---------------------------------------
+
+The same scripts (commit 20be144) on the recovered tile and top as the release
+1.2 run built and signed them off (``build/ofe_tile_recovery``,
+``build/ofe_top_recovery`` and their sign-off runs), with the correction
+``flow/signoff_rc.tcl``:
+
+.. code-block:: text
+
+   python3 scripts/correlation/run.py --level ofe_tile_recovery --signoff build/signoff/ofe_tile_recovery \
+       --correction flow/signoff_rc.tcl --only flow corrected corrected_single_slow corrected_single_fast \
+       openroad_signoff_slow openroad_signoff_fast
+   python3 scripts/correlation/report.py --level ofe_tile_recovery --signoff build/signoff/ofe_tile_recovery
+
+and the same for ``ofe_top_recovery``. Sign-off's timer on its own inputs
+again equals sign-off's ``sta.tsv`` at every endpoint (0.00 ps). The stage's
+timing (``corrected``: the router's timer on sign-off's extraction, both
+corners in one session, as the recovery stage times; ``corrected_single``: one
+corner a session) minus sign-off, largest over every endpoint, in ps:
+
+=========  ==============  ======  =====================  =====================
+level      check           count   both corners, max      one corner, max
+=========  ==============  ======  =====================  =====================
+tile       setup, slow     14514   0.96                   1.02
+tile       hold, fast      14514   5.30                   0.46
+tile       hold, slow      14514   1.13                   1.12
+top        setup, slow     34597   0.69                   0.69
+top        hold, fast      34589   6.84                   0.78
+top        hold, slow      34589   0.80                   0.80
+=========  ==============  ======  =====================  =====================
+
+Under 30 ps of sign-off slack the largest are 0.92 ps (tile setup), 0.92 ps
+(tile hold, both corners) and 0.62 ps (top hold). So on the recovered layouts,
+as on those of release 1.1, the stage reads no endpoint more than 1.02 ps
+above sign-off in setup, or 7 ps in hold in a session with both corners
+(0.78 ps with one): inside the stage's margins of 2 ps and 7 ps above release
+1.1's worst slack. The final stage of the recovered levels (``flow``) extracts
+the same way and gives the same figures.

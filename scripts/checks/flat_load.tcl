@@ -27,8 +27,9 @@ if {$level ni {ofe_top ofe_tile}} {
   stop "LEVEL must be ofe_top or ofe_tile, not $level"
 }
 
-# Time as sign-off's timer does. The place-and-route tool's timer by default times the inputs of a
-# gate that carry one signal as switching together, a model that sign-off's timer does not have.
+# Time as sign-off's timer does. The place-and-route tool's timer by default slows a gate whose
+# inputs are reached by one signal for their simultaneous switching, a model that sign-off's timer
+# does not have.
 # In the flat hierarchy it added up to 24 ps to paths inside a tile that it did not add to the same
 # paths timed in the tile alone (the failure of release 1.2's flat timing; Flat timing against
 # sign-off). The timer's hooks (TIMER_HOOKS) set the model; TIMER_MODEL=own leaves the timer as it

@@ -132,7 +132,7 @@ def read_session(name, file_name):
             found = re.search(r"Found (\d+) unannotated drivers", text)
             if not found:
                 fail(f"{file_name}: no count of unannotated drivers")
-            unannotated = [line.strip() for line in body if line.startswith(" ") and line.strip()]
+            unannotated = [line.strip().replace("\\", "") for line in body if line.startswith(" ") and line.strip()]
             if len(unannotated) < int(found.group(1)):
                 fail(f"{file_name}: {found.group(1)} unannotated drivers counted, {len(unannotated)} listed")
     if not paths:
