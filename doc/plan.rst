@@ -363,7 +363,16 @@ worst slack of release 1.1 (tile setup +5.1 ps and hold +3.8 ps, top setup
 +13.2 ps and hold +7.6 ps) plus 2 ps for setup and 7 ps for hold: tile 7.1 and
 10.8 ps, top 15.2 and 14.6 ps. The final stage of the recovered levels uses
 the same extraction, so their views, handoff and the flat timing read the
-slack that the stage left; the released levels keep the router's. In a next
+slack that the stage left; the released levels keep the router's. The
+project's flat timing and clock-tree checks read sign-off's own netlists and
+parasitics of each corner and time in sign-off's delay model: the router's
+timer, as it comes, slows gates whose inputs are reached by one signal, which
+sign-off's timer does not, and it did so in the flat hierarchy for paths that
+it read at sign-off's figure in the tile alone (Flat timing against
+sign-off). The stage keeps the router's timer as it comes, which reads tile
+paths at or below sign-off, on the safe side. In sign-off's model a tile path
+reads the same in place as alone, so the tile's constraints need no change
+for the in-place timing of its internal paths. In a next
 full build, the same extraction in the route,
 change and final stages would let the tile's setup repair stop about 4 ps
 earlier and the top's 15 ps hold margin of the change stage drop to about
