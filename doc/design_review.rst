@@ -625,7 +625,7 @@ showed.
        flat check's own delay model (R7-1); with sign-off's model and
        parasitics the flat timing of releases 1.1 and 1.2 passes at both
        corners (Flat timing against sign-off), and make checks_recovery
-       passes in the release 1.2.1 run (REL121_CHECKS)
+       passes in the release 1.2.1 run (whole block +5.1 ps setup slow, +7.3 ps hold fast)
    * - R6-6
      - The stage now makes cells smaller (``RECOVERY_DOWNSIZE = 1`` in both
        levels), which the plan rules out for the reroutes that each such cell
@@ -796,7 +796,8 @@ correlation for power recovery and the release 1.2.1 run showed.
        on four bad inputs, and run on releases 1.1 and 1.2.
      - closed: every reported path reads as sign-off's tile within 0.7 ps;
        flat timing passes on 1.1 and 1.2 at both corners (setup WNS +5.1 ps,
-       hold WNS +7.3 ps); release 1.2.1 run REL121_FLAT
+       hold WNS +7.3 ps); release 1.2.1 run: make checks_recovery passes, flat
+       timing of the recovered top as above
    * - R7-2
      - The lane mutant controls took 750 to 928 s of their 1,200 s time-out
        alone and timed out under load. The proof tool's logs put the time in
@@ -810,7 +811,9 @@ correlation for power recovery and the release 1.2.1 run showed.
      - ``make lane_mutants``; each control run once with its mutant taken
        out (``--without-mutant``).
      - closed: 91 to 146 s under a load of 12 (two runs); release 1.2.1 run
-       REL121_LANE; without its mutant REL121_WO
+       73 to 135 s, proofs 350 to 639 s; without its mutant each control found
+       no difference and failed (three outputs agreed to step 23, three runs
+       ended at their time-out)
    * - R7-3
      - The goals ``cells_resized`` and ``nets_rerouted`` of both recovered
        configurations had ``min = 0`` and could never fail.
@@ -821,7 +824,7 @@ correlation for power recovery and the release 1.2.1 run showed.
      - Sign-off ``goals``; a copy of the tile's configuration with bounds of
        7,000 and -1 fails both.
      - closed: seen to fail (7,786 resized, 0 beyond removals); release
-       1.2.1 run REL121_GOALS
+       1.2.1 run: all 9 goals of each recovered level pass
    * - R7-4
      - The residual between the recovery stage's timing and sign-off's was
        measured on the layouts of release 1.1 only.

@@ -26,17 +26,17 @@ reference is a register of the top). Each session ran
 ``flat-timing-paths.rst`` (setup, slow corner) and ``flat-timing-hold.rst``
 (hold, fast corner), both generated; the commands are under Commands below.
 
-=================  ===================  ============  ==========================================
-session            timer                level         delay model
-=================  ===================  ============  ==========================================
-``signoff_alone``  OpenSTA, as in sign-  tile alone    sign-off's; sign-off's own Liberty copies
-                   off (``sta``)
-``signoff_flat``   OpenSTA (``sta``)    flat          sign-off's
-``router_alone``   the router's timer   tile alone    the timer as it comes (the flat check's
-                                                      session before the fix)
-``router_flat``    the router's timer   flat          as it comes: the flat check before the fix
-``fixed_flat``     the router's timer   flat          sign-off's: the flat check after the fix
-=================  ===================  ============  ==========================================
+=================  =====================  ============  ==========================================
+session            timer                  level         delay model
+=================  =====================  ============  ==========================================
+``signoff_alone``  OpenSTA, as sign-off   tile alone    sign-off's; sign-off's own Liberty copies
+                   (``sta``)
+``signoff_flat``   OpenSTA (``sta``)      flat          sign-off's
+``router_alone``   the router's timer     tile alone    the timer as it comes (the flat check's
+                                                        session before the fix)
+``router_flat``    the router's timer     flat          as it comes: the flat check before the fix
+``fixed_flat``     the router's timer     flat          sign-off's: the flat check after the fix
+=================  =====================  ============  ==========================================
 
 Sign-off's own tile run (``build/signoff/ofe_tile/timing/func/SS/sta.tsv``)
 reads ``relax_g_q[10]`` of lane 1 at +63.3 ps and ``mult_q[23]`` of lane 1, the

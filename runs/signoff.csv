@@ -23,6 +23,7 @@ ofe_tile_recovery,exceptions,4
 ofe_tile_recovery,hold_slack_ns,0.003843
 ofe_tile_recovery,period_ns,0.694
 ofe_tile_recovery,power_mw,28.0596
+ofe_tile_recovery,rerouted_beyond_removals,0
 ofe_tile_recovery,setup_slack_ns,0.005058
 ofe_tile_recovery,synth_cells,37327
 ofe_tile_recovery,timed_endpoints,29028
@@ -77,6 +78,7 @@ ofe_top_recovery,hold_slack_ns,0.007597
 ofe_top_recovery,max_delays_ns,0.694
 ofe_top_recovery,period_ns,0.694
 ofe_top_recovery,power_mw,496.051
+ofe_top_recovery,rerouted_beyond_removals,0
 ofe_top_recovery,setup_slack_ns,0.01319
 ofe_top_recovery,synth_cells,17321
 ofe_top_recovery,timed_endpoints,69182
