@@ -127,7 +127,8 @@ Not checked
 * The flat timing of release 1.0's top under the corrected check (its sign-off
   was not run again).
 * A flat drop analysis of both levels.
-* CI alone: see below.
+* Nothing in this call ran CI alone; ``.ci/run`` passed alone afterwards on a
+  fresh clone of 17d848c, with an empty home folder, in 2,053 s (34 minutes).
 
 Project checks on the recovered top
 -----------------------------------
