@@ -37,7 +37,20 @@ diff -ruN a/rtl/ofe_axil_regs.sv b/rtl/ofe_axil_regs.sv
  
    always_ff @(posedge clk_cfg) begin
      if (!rst_n)
-@@ -259,6 +262,15 @@
+@@ -226,9 +229,10 @@
+     end
+   end
+ 
+-  // START handshake
++  // START handshake. A START is refused on every edge that sees the core
++  // reset, because the core logic is already in reset on that edge.
+   assign busy = start_req_q || ack_q || busy_q;
+-  assign startable = !busy && !core_reset_q && sampled_q;
++  assign startable = !busy && !core_reset_q && !core_reset_i && sampled_q;
+   assign start_write = write_control && w_strb[0] && w_data[0];
+   assign abort = core_reset_i && busy;
+ 
+@@ -259,6 +263,15 @@
        irq <= |(events_q & irq_enable_q);
    end
  
@@ -53,7 +66,7 @@ diff -ruN a/rtl/ofe_axil_regs.sv b/rtl/ofe_axil_regs.sv
    // Read channel handshakes
    assign ar_take = axi_arvalid && axi_arready;
    assign r_done = axi_rvalid && axi_rready;
-@@ -297,6 +309,7 @@
+@@ -297,6 +310,7 @@
        INDEX_TAU_THETA:    read_value = {16'd0, tau_theta_o};
        INDEX_THETA:        read_value = {16'd0, theta_o};
        INDEX_LAMBDA_THETA: read_value = {16'd0, lambda_theta_o};
