@@ -153,6 +153,7 @@ built = "build/ofe_tile_recovery/7_views/ofe_tile_typical.lib"
 [[allow]]
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot",
-         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[2*]", "axi_wdata[3*]",
-         "axi_wstrb[2]", "axi_wstrb[3]"]
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+         "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "registers are word addressed, the protection bits are ignored, and no writable register is wider than 16 bits (JOB_CYCLES is read-only), so the upper data bytes and their strobes are never read"
