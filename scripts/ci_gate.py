@@ -3,8 +3,11 @@
 
 Fails on negative slack or a router violation at the stage that the flow
 reached, unless signoff/pending lists the miss under the key that the failure
-prints. Seen to fail: a copy of 6_final.log with a negative setup WNS, and a
-route report with one marker.
+prints. A level whose final layout comes from a change stage on a routed
+layout names the route report that its change stage writes. Seen to fail: a
+copy of 6_final.log with a negative setup WNS, a copy of the changed top's
+6_final.log with a negative hold WNS at the fast corner, a route report with
+one marker, and a missing route report of a change stage.
 """
 
 import argparse
@@ -53,6 +56,8 @@ def main():
     parser.add_argument("--stage", required=True, choices=["place", "final"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--route-report", default="5_2_route.drc.rpt",
+                        help="the router's last violation report, in the level's build folder")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build) / args.level
@@ -82,11 +87,15 @@ def main():
 
     # Count the router's violations
     if args.stage == "final":
-        report = build / "5_2_route.drc.rpt"
+        report = build / args.route_report
         if not report.exists():
             print(f"ci_gate: FAIL, {report} is missing")
             return 1
-        markers = sum(1 for line in report.read_text().splitlines() if line.strip().startswith("violation type"))
+        text = report.read_text()
+        markers = sum(1 for line in text.splitlines() if line.strip().lower().startswith("violation type"))
+        if not markers and text.strip():
+            print(f"ci_gate: FAIL, {report} is not empty but names no violation type")
+            return 1
         print(f"ci_gate: {args.level} router violations {markers}")
         if markers:
             misses.append((f"{args.level}_route_drc", f"{markers} violations"))

@@ -66,25 +66,28 @@ early:
 	$(SIGNOFF) run signoff/ofe_top.toml --early build/ofe_top/3_place.def
 
 # The engineering change of release 1.1 on the top that ci_flow_top built: the change stage, the
-# final stage and the proof of the changed layout against the patched RTL
+# final stage and its gate, and the proof of the changed layout against the patched RTL
 ci_flow_eco:
 	$(LEVEL_MAKE) final LEVEL=ofe_top_eco > build/ci_flow_ofe_top_eco.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top_eco.log; exit 1; }
 	grep -v '^  ' build/ofe_top_eco/5_3_eco.rpt
+	python3 scripts/ci_gate.py --level ofe_top_eco --stage final --route-report 5_3_eco.drc.rpt
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top_eco
 
-# The power recovery of release 1.2: each recovery stage through the final stage, and the proof of
-# each recovered netlist against its RTL. The tile's runs beside the change of release 1.1; the
+# The power recovery of release 1.2: each recovery stage through the final stage and its gate, and
+# the proof of each recovered netlist against its RTL. The tile's runs beside the change of release 1.1; the
 # top's starts from the changed top that ci_flow_eco built, with the recovered tile's views.
 ci_flow_tile_recovery:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile_recovery > build/ci_flow_ofe_tile_recovery.log 2>&1 || { tail -n 40 build/ci_flow_ofe_tile_recovery.log; exit 1; }
 	grep -v '^  \|^removed ' build/ofe_tile_recovery/5_3_eco.rpt
 	python3 scripts/recovery_exceptions.py --removed build/ofe_tile_recovery/5_3_eco.removed.txt --config signoff/ofe_tile_recovery.toml
+	python3 scripts/ci_gate.py --level ofe_tile_recovery --stage final --route-report 5_3_eco.route.drc.rpt
 	$(LEVEL_MAKE) equiv LEVEL=ofe_tile_recovery
 
 ci_flow_top_recovery:
 	$(LEVEL_MAKE) final LEVEL=ofe_top_recovery > build/ci_flow_ofe_top_recovery.log 2>&1 || { tail -n 40 build/ci_flow_ofe_top_recovery.log; exit 1; }
 	grep -v '^  \|^removed ' build/ofe_top_recovery/5_3_eco.rpt
 	python3 scripts/recovery_exceptions.py --removed build/ofe_top_recovery/5_3_eco.removed.txt --config signoff/ofe_top_recovery.toml
+	python3 scripts/ci_gate.py --level ofe_top_recovery --stage final --route-report 5_3_eco.route.drc.rpt
 	$(LEVEL_MAKE) equiv LEVEL=ofe_top_recovery
 
 # Sign-off's lock, design and bench groups on the change's configuration
