@@ -108,6 +108,16 @@ with the outcome given in *Crowfoot-OFE interface*, section Resets. In test
 mode the synchronisers are bypassed, so assert both resets on leaving test
 mode.
 
+At power-up ``isp_ready`` and ``npu_valid`` are undefined up to and including
+the third ``clk_core`` edge that sees both resets low, and the AXI4-Lite ready
+and valid outputs up to and including the second such ``clk_cfg`` edge. Hold
+``isp_valid`` and ``npu_ready`` low, and the AXI4-Lite master in reset, until
+those edges have passed.
+
+A core reset alone ends an open flow without ``npu_last`` and sets NPU_CUT.
+Drop the NPU's partial packet, for example by resetting the NPU, before the
+next job's flow, which would otherwise continue it.
+
 Test
 ----
 

@@ -73,7 +73,8 @@ Registers
 ---------
 
 Word addresses; the low two bits of an address are ignored. An access to an
-address that is not listed returns SLVERR, and a read of one returns 0.
+address that is not listed returns SLVERR, and a read of one returns 0. Bits
+that a register does not list read 0, and writes to them are ignored.
 
 ======  ================  ====  ===========  ==========================================
 addr    name              type  reset        fields
@@ -95,12 +96,19 @@ addr    name              type  reset        fields
                                              that ended with DONE (release 1.1)
 ======  ================  ====  ===========  ==========================================
 
-``irq`` is ``|(EVENTS & IRQ_ENABLE)``, from a register.
+``irq`` is a register that takes ``|(EVENTS & IRQ_ENABLE)`` on every ``clk_cfg``
+edge, so it follows a change of either one ``clk_cfg`` cycle later.
 
 Release 1.0 has no ``JOB_CYCLES``: there, 0x028 is not listed, and an access
 to it returns SLVERR. ``ID`` tells the releases apart: its minor release field
 reads 0 in release 1.0 and 1 in release 1.1, so a driver reads ``ID`` before it
 uses ``JOB_CYCLES``.
+
+In release 1.0 a START performed on the first ``clk_cfg`` edge that sees the
+core reset is taken. The next ``clk_cfg`` edge ends it with ABORTED, or, if the
+register block sees the reset on that edge alone, the job runs. Releases 1.1 to
+1.2.1 behave the same, and ``ID`` does not tell them from release 1.2.2, which
+refuses such a START (section START and BUSY).
 
 Tile ports
 ----------
@@ -194,6 +202,12 @@ Core reset alone (``rst_core_n``)
    * ``R`` from ``D - 1`` on: BUSY falls on ``D`` before the register block
      sees the reset, so DONE alone is set, with the job's count.
 
+   The register block sees the core reset on the ``clk_cfg`` edges from
+   ``R + 2`` to ``R' + 1``, where ``R'`` is the first ``clk_core`` edge that
+   sees ``rst_core_n`` high again. STATUS.CORE_RESET becomes 1 on the first of
+   them and 0 on the first ``clk_cfg`` edge after them. A read performed on
+   either edge returns the value before.
+
    A fall of ``rst_core_n`` within a flip-flop's setup and hold window of an
    edge is seen on that edge or on the next.
 
@@ -203,7 +217,9 @@ Configuration reset alone (``rst_cfg_n``)
    registers and event flags return to their reset values. A running job
    finishes with its latched parameters. BUSY follows the core's own busy level,
    which is sampled again after the reset, and a START is refused until that
-   level has been sampled. An event that the register block would take on an
+   level has been sampled. The level is sampled on the second ``clk_cfg`` edge
+   after ``F``, before the first write after the reset can be performed, so the
+   first START is judged on the core's real busy level. An event that the register block would take on an
    edge on which its synchronised reset is asserted is lost; for a DONE,
    ``JOB_CYCLES`` then stays 0. At the ports: with ``F`` the first ``clk_cfg``
    edge that sees ``rst_cfg_n`` high, an event that the register block would
@@ -221,9 +237,12 @@ Configuration reset alone (``rst_cfg_n``)
 START and BUSY
 --------------
 
-A START write (CONTROL bit 0) is taken when BUSY is 0, STATUS.CORE_RESET is 0
-and the core level has been sampled since the last configuration reset. Otherwise
-it is refused and START_REFUSED is set. BUSY reads 1 from the cycle after the
+A START write (CONTROL bit 0) is taken when BUSY and STATUS.CORE_RESET, as a
+read performed on the same edge returns them, are both 0, the register block
+does not see the core reset on that edge (section Resets), and the core level
+has been sampled since the last configuration reset. Otherwise it is refused and
+START_REFUSED is set. A START performed on the edge on which BUSY falls is
+therefore refused. BUSY reads 1 from the cycle after the
 START write that is taken, so a STATUS read right after START shows BUSY.
 BUSY is a pending START or the core's own busy level. A core reset clears the
 pending START. The core sees the START as a four-phase level handshake, never
@@ -322,11 +341,14 @@ Stream rates
 
 Frame beats are taken on consecutive cycles. Each initial-flow beat is written
 into the tiles as two state words, so ``isp_ready`` is low for one cycle after
-each flow beat that the intake keeps. ``isp_ready`` falls in the cycle after the
-last beat of the last packet of the load phase is taken.
+each flow beat that the intake keeps. ``isp_ready`` stays high between the
+packets of one load phase, and falls in the cycle after the last beat of the
+last packet of the load phase is taken.
 
 The NPU output loads a new beat in the cycle after the previous one is taken,
-so with ``npu_ready`` held high the flow leaves at one beat every other cycle.
+so with ``npu_ready`` held high the flow leaves at one beat every other cycle,
+except that the first beat of each tile's stripe after tile 0's (beats 128,
+256, ..., 1,408) leaves six cycles after the beat before it.
 
 Event timing
 ------------
@@ -335,5 +357,15 @@ ISP_SHORT and ISP_LONG are set by the beat that shows the wrong length. ISP_DROP
 is set as the core reset ends, if a packet was open when it was asserted. A
 flow packet is open from its first beat on offer until its last beat is on
 offer, and NPU_CUT is set only for a flow that was open when the core reset was
-asserted. DONE is set, and BUSY falls, on the ``clk_cfg`` edge that the
+asserted. Whether an intake packet or a flow at the NPU output is open at a
+core reset is judged by the beats taken or put on offer up to ``clk_core`` edge
+``R + 1`` (section Resets). DONE is set, and BUSY falls, on the ``clk_cfg`` edge that the
 section Job cycles gives, after the NPU takes the last flow beat.
+
+The register block takes ISP_SHORT and ISP_LONG on the first ``clk_cfg`` edge
+at least three ``clk_core`` cycles after the edge that takes the beat that
+shows the wrong length, and ISP_DROP on the first ``clk_cfg`` edge at least
+three cycles after ``R'``. It takes NPU_CUT on the first ``clk_cfg`` edge that
+is at least four cycles after ``R`` and at least two cycles after the NPU takes
+the last beat of the cut flow. An ISP_SHORT or ISP_LONG whose beat is taken on
+``R + 1`` is lost, because the core logic resets before it raises the event.
