@@ -24,8 +24,9 @@ except = [
   # The clock tree's new sinks: the job timer's 33 registers on clk_core, and the register block's
   # 32 copies of the count on clk_cfg, hung on existing leaves of their clocks
   "u_job_timer.*", "u_regs.job_cycles_q*",
-  # Gates of the released read-data and response logic that drive nothing once the patched cones
-  # feed those registers, removed by the change stage's sweep (build/ofe_top_eco/5_3_eco.rpt lists them)
+  # Gates of the released read-data, response and START logic that drive nothing once the patched
+  # cones feed those registers, a hold delay cell among them, removed by the change stage's sweep
+  # (build/ofe_top_eco/5_3_eco.rpt lists them)
   "rebuffer8072", "rebuffer680", "rebuffer8628", "rebuffer8625", "rebuffer8621", "rebuffer8623", "_36191_", "_36192_",
   "_36193_", "_36195_", "_36197_", "_36198_", "_36199_", "_36200_", "_36201_", "_36202_",
   "_36205_", "_36206_", "_36207_", "_36208_", "_36209_", "_36212_", "_36213_", "_36214_",
@@ -38,13 +39,14 @@ except = [
   "_36456_", "_36457_", "_36458_", "_36459_", "_36460_", "_36464_", "_36465_", "_36469_",
   "_36470_", "_36474_", "_36475_", "_36479_", "_36480_", "_36481_", "_36482_", "_36483_",
   "_36484_", "_36485_", "_36486_", "_36487_", "_36488_", "_36489_", "_36490_", "_36491_",
-  "_36492_", "_36493_", "_36494_", "_36495_", "_36496_",
+  "_36492_", "_36493_", "_36494_", "_36495_", "_36496_", "_36511_", "_36512_", "_36513_",
+  "_36514_", "_36520_", "_36521_", "_45199_", "_45200_", "hold32798",
 ]
 
 # Goals on the frozen figures. No released cell may move. The change may add at most what the
-# patched synthesis says it needs, 455 cells (65 new registers and 390 cells of their and the changed
+# patched synthesis says it needs, 469 cells (65 new registers and 404 cells of their and the changed
 # registers' cones), times the 2.050 cells that the released top's layout holds for each synthesized
-# cell (35,155 for 17,151), with its clock buffers, hold cells and repair: 933. The release record
+# cell (35,155 for 17,151), with its clock buffers, hold cells and repair: 962. The release record
 # derives the bound again from the build and fails if it differs. The rerouted nets are recorded.
 [[goal]]
 figure = "cells_moved"
@@ -52,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 933
+max = 962
 
 [[goal]]
 figure = "nets_rerouted"

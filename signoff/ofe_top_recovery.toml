@@ -46,11 +46,11 @@ max = 0
 
 # A threshold swap changes a cell's master and nothing else, and sign-off counts it as a resized
 # cell. The stage swaps only its candidates, each at most once: the cells outside the clock network,
-# the registers, XOR2 and XNOR2 and the port paths, 6,399 of them on release 1.1's layout
+# the registers, XOR2 and XNOR2 and the port paths, 6,381 of them on the changed top's layout
 # (build/ofe_top_recovery/5_3_eco.rpt, line 'threshold: N candidates').
 [[goal]]
 figure = "cells_resized"
-max = 6399
+max = 6381
 
 # The stage routes again only the nets that a removed delay cell joins: its input net takes over
 # the loads of its output net, and sign-off counts both as rerouted. No other net may change.

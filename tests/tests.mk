@@ -179,16 +179,16 @@ layout:
 	$(LEVEL_MAKE) final views LEVEL=ofe_tile
 	$(LEVEL_MAKE) final LEVEL=ofe_top
 
-# Release 1.2.1 through the sign-off command: both levels of release 1.0 rebuilt and checked against
-# its checksums, the change of release 1.1 applied to the released top, both recovery stages, the
-# four configurations signed off (the tile beside the layouts, then the changed top and the recovered
-# tile beside the recovered top's layout, then the recovered top beside the lane mutant proofs), the
-# project checks on the recovered top once both recovered levels are signed off (flat timing reads
-# their sign-off netlists and parasitics), the power breakdown of each level before and after
-# recovery, the handoff of the recovered levels, and the run's record in build/release-1.2.1.rst. The
-# released top of 1.0 is rebuilt byte for byte and was signed off in release 1.1's run, so it is not
-# signed off again. A release passes SIGNOFF_FLAGS=--record, so that runs/signoff.csv takes the
-# released figures.
+# Release 1.2.2 through the sign-off command: both levels of release 1.0 rebuilt and checked against
+# its checksums, the change of release 1.1 with its mend applied to the released top, both recovery
+# stages, the four configurations signed off (the tile beside the layouts, then the changed top and
+# the recovered tile beside the recovered top's layout, then the recovered top beside the lane mutant
+# proofs), the project checks on the recovered top once both recovered levels are signed off (flat
+# timing reads their sign-off netlists and parasitics), the power breakdown of each level before and
+# after recovery, the handoff of the recovered levels, and the run's record in
+# build/release-1.2.2.rst. The released top of 1.0 is rebuilt byte for byte and was signed off in
+# release 1.1's run, so it is not signed off again. A release passes SIGNOFF_FLAGS=--record, so that
+# runs/signoff.csv takes the released figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES = ofe_tile ofe_top_eco ofe_tile_recovery ofe_top_recovery
 SIGNOFF_LEVELS = $(addprefix signoff_,$(SIGNOFF_NAMES) ofe_top)
@@ -262,10 +262,10 @@ signoff:
 	$(MAKE) -k -j 4 signoff_ofe_top_eco signoff_ofe_tile_recovery layout_top_recovery breakdown_ofe_tile || status=1; \
 	$(MAKE) -k -j 4 signoff_ofe_top_recovery lane_mutants_log breakdown_ofe_top_eco breakdown_ofe_tile_recovery || status=1; \
 	$(MAKE) -k -j 3 check_log_recovery breakdown_ofe_top_recovery handoff_recovery || status=1; \
-	python3 scripts/recovery_record.py --release 1.2.1 --levels $(SIGNOFF_NAMES) \
+	python3 scripts/recovery_record.py --release 1.2.2 --levels $(SIGNOFF_NAMES) \
 	  --pair ofe_tile:ofe_tile_recovery --pair ofe_top_eco:ofe_top_recovery \
 	  --checks "recovered top=build/checks_recovery.log" "lane mutant proofs=build/lane_mutants.log" \
-	  --rebuild-log build/release_check.log --out build/release-1.2.1.rst || status=1; \
+	  --rebuild-log build/release_check.log --out build/release-1.2.2.rst || status=1; \
 	exit $$status
 
 # Hand off both levels, each into build/LEVEL/handoff. With LEVEL on the command line, the
