@@ -1,13 +1,14 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,8 @@
+@@ -74,7 +74,9 @@
        "+test=core_reset_npu",
        "+test=core_reset_job",
        "+test=cfg_reset_axi",
 -      "+test=cfg_reset_job"
 +      "+test=cfg_reset_job",
-+      "+test=job_cycles"
++      "+test=job_cycles",
++      "+test=core_reset_start"
      ]
    },
    "spec": "doc/specification.rst",
@@ -493,7 +494,136 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
  
      // During the warp pass, after one START
      job_start(0);
-@@ -2037,6 +2294,111 @@
+@@ -1909,6 +2166,128 @@
+   endtask
+ 
+   //--------------------------------------------------------------------------
++  // Test: START against a short core reset
++  //--------------------------------------------------------------------------
++
++  // Hold rst_core_n low on the clk_core edges P + first_low to P + first_low + cycles - 1, perform a START
++  // write on the clk_cfg edge P, and read STATUS on P (status_offset 0) or on the clk_cfg edge after it (1).
++  // The two-flop synchroniser shows the reset to the register block on the edges from P + first_low + 2 to
++  // P + first_low + cycles + 1, and P must be the first clk_cfg edge among them. The START must be refused.
++  task automatic start_in_core_reset(input int first_low, input int cycles, input int status_offset);
++    logic [31:0] status;
++    logic [31:0] expected_status;
++    logic [31:0] status_near_start;
++    logic [31:0] events;
++    logic [1:0] write_response;
++    logic [1:0] read_response;
++    int cfg_edge;
++    int start_edge;
++    int seen_from;
++    int seen_to;
++    int write_taken;
++    int read_taken;
++    int fall_edge;
++    int rise_edge;
++    int bvalid_edge;
++    bit write_aborted;
++    bit read_aborted;
++    string what;
++
++    // Plan P and the reset
++    cfg_align();
++    cfg_edge = cfg_cycle + 5;
++    start_edge = 2 * cfg_edge - 1;
++    seen_from = start_edge + first_low + 2;
++    seen_to = start_edge + first_low + cycles + 1;
++    if (seen_from > start_edge || seen_from <= start_edge - 2 || seen_to < start_edge)
++      abort($sformatf("a core reset from P %s for %0d cycles is not first seen on P", relative(first_low), cycles));
++    what = $sformatf("START on P, rst_core_n low from P %s for %0d cycles", relative(first_low), cycles);
++
++    bvalid_rise_edge = -1;
++    fork
++      axi_write_at(REG_CONTROL, START, 4'hF, cfg_edge - 1, cfg_edge - 1, write_response, write_taken,
++                   write_aborted);
++      axi_read_at(REG_STATUS, cfg_edge - 1 + status_offset, status_near_start, read_response, read_taken,
++                  read_aborted);
++      begin
++        wait_ahead_of_edge(start_edge + first_low, what);
++        rst_core_n = 1'b0;
++        fall_edge = core_cycle + 1;
++        wait_ahead_of_edge(start_edge + first_low + cycles, what);
++        rst_core_n = 1'b1;
++        rise_edge = core_cycle + 1;
++      end
++    join
++    bvalid_edge = bvalid_rise_edge;
++
++    // Edges as the ports show them
++    if (write_aborted || read_aborted || write_response !== OKAY || read_response !== OKAY)
++      fail($sformatf("%s: the START answered %b and the STATUS read %b", what, write_response, read_response));
++    if (fall_edge != start_edge + first_low || rise_edge != start_edge + first_low + cycles)
++      fail($sformatf("%s: rst_core_n first seen low on P %s and high on P %s", what,
++                     relative(fall_edge - start_edge), relative(rise_edge - start_edge)));
++    if (write_taken != cfg_edge - 1 || bvalid_edge != start_edge)
++      fail($sformatf("%s: axi_bvalid of the START rose on clk_core edge %0d, planned for P = %0d", what,
++                     bvalid_edge, start_edge));
++    if (read_taken != cfg_edge - 1 + status_offset)
++      fail($sformatf("%s: the STATUS read was taken on clk_cfg edge %0d, planned for %0d", what, read_taken,
++                     cfg_edge - 1 + status_offset));
++
++    // CORE_RESET shows from the edge after P, and BUSY never
++    expected_status = status_offset == 0 ? 0 : CORE_RESET;
++    if (status_near_start !== expected_status)
++      fail($sformatf("%s: STATUS 0x%02h read on P %s, expected 0x%02h", what, status_near_start,
++                     relative(2 * status_offset), expected_status));
++
++    // No job, and START_REFUSED alone
++    expect_isp_idle(200, what);
++    reg_read(REG_STATUS, status);
++    if (status !== 0)
++      fail($sformatf("%s: STATUS 0x%02h once the reset is over, expected 0x00", what, status));
++    reg_read(REG_EVENTS, events);
++    if (events !== EVENT_START_REFUSED)
++      fail($sformatf("%s: EVENTS 0x%02h, expected 0x%02h (START_REFUSED alone)", what, events,
++                     EVENT_START_REFUSED));
++    expect_job_cycles(what);
++    clear_events();
++    $display("ofe_tb: %s, seen on %0d clk_cfg edges from P: STATUS 0x%02h on P %s, EVENTS 0x%02h", what,
++             (seen_to - start_edge) / 2 + 1, status_near_start, relative(2 * status_offset), events);
++
++    // Let a START that was taken run its job, so that its count is checked too
++    if ((status & BUSY) != 0) begin
++      start_write_edge = bvalid_edge;
++      note_job_start();
++      job_count++;
++      job_finish(0, 0, 1'b0, 100000);
++      npu_expect(0, FLOW_BEATS);
++      isp_queue_job(0);
++    end
++  endtask
++
++  task automatic test_core_reset_start();
++    load_case(0, "workload_w1_i0");
++    program_case(0);
++    clear_events();
++    reg_expect(REG_STATUS, 0, "idle before the core resets");
++    npu_expect(0, FLOW_BEATS);
++    isp_queue_job(0);
++
++    // Longer resets, whose synchronised fall is on either clk_core phase of P
++    for (int status_offset = 0; status_offset < 2; status_offset++) begin
++      start_in_core_reset(-2, 4, status_offset);
++      start_in_core_reset(-3, 5, status_offset);
++    end
++
++    // The shortest reset, seen on P alone
++    for (int status_offset = 0; status_offset < 2; status_offset++)
++      start_in_core_reset(-3, 3, status_offset);
++
++    // The next START runs a whole job
++    job_start(0);
++    job_finish(0, 0, 1'b0, 100000);
++  endtask
++
++  //--------------------------------------------------------------------------
+   // Test: configuration reset during AXI4-Lite transfers
+   //--------------------------------------------------------------------------
+ 
+@@ -2037,6 +2416,111 @@
    // Test: configuration reset during jobs
    //--------------------------------------------------------------------------
  
@@ -605,7 +735,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
    task automatic test_cfg_reset_job();
      bit taken;
      int write_edge;
-@@ -2045,6 +2407,7 @@
+@@ -2045,6 +2529,7 @@
  
      load_case(0, "short");
      load_case(1, "ties");
@@ -613,7 +743,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
  
      // Reset in the output after two STARTs, then across DONE
      job_start(1);
-@@ -2063,9 +2426,11 @@
+@@ -2063,9 +2548,11 @@
      wait_npu_received(FLOW_BEATS, 40000, "output in the configuration reset");
      core_tick(300);
      release_cfg_reset(4, 0.35);
@@ -625,7 +755,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      wait_status(BUSY, 0, 100, "job ended in a configuration reset");
      npu_armed = 1'b0;
      $display("ofe_tb: job %0d ended inside a configuration reset", job_count);
-@@ -2073,6 +2438,18 @@
+@@ -2073,6 +2560,18 @@
      // The next job raises its own DONE only after its own last beat
      run_job(0);
  
@@ -644,7 +774,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
      // Reset right after START on both phases. The job either runs or never starts.
      for (int phase = 0; phase < 2; phase++) begin
        program_case(0);
-@@ -2080,9 +2457,16 @@
+@@ -2080,9 +2579,16 @@
        npu_expect(0, FLOW_BEATS);
        start_against_reset(1'b0, phase);
        release_cfg_reset(4, 0.5);
@@ -661,7 +791,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
          job_count++;
          $display("ofe_tb: job %0d kept its START through the configuration reset", job_count);
        end else begin
-@@ -2093,6 +2477,192 @@
+@@ -2093,6 +2599,192 @@
        isp_queue_job(0);
        job_finish(0, 0, 1'b0, 100000);
      end
@@ -854,7 +984,7 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -2113,6 +2683,10 @@
+@@ -2113,6 +2805,10 @@
        "registers", "cfg_reset_axi": watchdog_cycles = 30000;
        "core_reset_isp": watchdog_cycles = 40000;
        "edges": watchdog_cycles = 70000;
@@ -865,11 +995,12 @@ diff -ruN a/tb/ofe_tb.sv b/tb/ofe_tb.sv
        default: watchdog_cycles = 90000;
      endcase
  
-@@ -2131,6 +2705,8 @@
+@@ -2131,6 +2827,9 @@
        "core_reset_job": test_core_reset_job();
        "cfg_reset_axi": test_cfg_reset_axi();
        "cfg_reset_job": test_cfg_reset_job();
 +      "job_cycles": test_job_cycles();
++      "core_reset_start": test_core_reset_start();
 +      "saturation": test_saturation();
        default: abort({"unknown test ", test_name});
      endcase
