@@ -51,35 +51,35 @@ ofe_top_eco,bench_iteration_cycles,525
 ofe_top_eco,bench_warp_cycles,6227
 ofe_top_eco,bench_workload_from_ns,61
 ofe_top_eco,bench_workload_to_ns,15309
-ofe_top_eco,cell_area_um2,5259.27
+ofe_top_eco,cell_area_um2,5257.45
 ofe_top_eco,core_area_um2,237395
 ofe_top_eco,die_area_um2,243298
 ofe_top_eco,excepted_endpoints,16
 ofe_top_eco,exceptions,7
-ofe_top_eco,hold_slack_ns,0.007597
+ofe_top_eco,hold_slack_ns,0.00723
 ofe_top_eco,max_delays_ns,0.694
 ofe_top_eco,period_ns,0.694
-ofe_top_eco,power_mw,498.557
-ofe_top_eco,setup_slack_ns,0.01319
-ofe_top_eco,synth_cells,17321
+ofe_top_eco,power_mw,498.546
+ofe_top_eco,setup_slack_ns,0.012168
+ofe_top_eco,synth_cells,17327
 ofe_top_eco,timed_endpoints,69182
-ofe_top_eco,wire_length_um,1.22255e+06
+ofe_top_eco,wire_length_um,1.21941e+06
 ofe_top_recovery,bench_cycles,45792
 ofe_top_recovery,bench_iteration_cycles,525
 ofe_top_recovery,bench_warp_cycles,6227
 ofe_top_recovery,bench_workload_from_ns,61
 ofe_top_recovery,bench_workload_to_ns,15309
-ofe_top_recovery,cell_area_um2,5259.27
+ofe_top_recovery,cell_area_um2,5257.45
 ofe_top_recovery,core_area_um2,237395
 ofe_top_recovery,die_area_um2,243298
 ofe_top_recovery,excepted_endpoints,16
 ofe_top_recovery,exceptions,7
-ofe_top_recovery,hold_slack_ns,0.007597
+ofe_top_recovery,hold_slack_ns,0.007247
 ofe_top_recovery,max_delays_ns,0.694
 ofe_top_recovery,period_ns,0.694
-ofe_top_recovery,power_mw,496.051
+ofe_top_recovery,power_mw,496.041
 ofe_top_recovery,rerouted_beyond_removals,0
-ofe_top_recovery,setup_slack_ns,0.01319
-ofe_top_recovery,synth_cells,17321
+ofe_top_recovery,setup_slack_ns,0.012168
+ofe_top_recovery,synth_cells,17327
 ofe_top_recovery,timed_endpoints,69182
-ofe_top_recovery,wire_length_um,1.22255e+06
+ofe_top_recovery,wire_length_um,1.21941e+06
