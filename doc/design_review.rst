@@ -853,3 +853,90 @@ correlation for power recovery and the release 1.2.1 run showed.
      - closed: release 1.2 run, frozen and equiv pass; the except list equals
        the stage's removed cells
 
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 mends the START rule of the change of release 1.1 and two checks
+that were weaker than the requirements ask. R8-1 to R8-5 come from the fault's
+input and from a reading of the register block, the sequencer, the job timer
+and the reset controller for the same cause. The status column gives what the
+release 1.2.2 run showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 6 24 24 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R8-1
+     - A START performed on a ``clk_cfg`` edge on which the register block
+       sees the core reset was taken. The register block judged the START on
+       its copy of the synchronised core reset from the edge before. After a
+       three-cycle reset, which that edge alone sees, the job ran with
+       ``JOB_CYCLES`` one short (the sequencer's request register took the
+       request again after its own reset); after a longer reset the next edge
+       ended it with ABORTED.
+     - fault
+     - The START is judged on the reset as the register block sees it on the
+       edge of the write as well (``startable`` takes ``!core_reset_i``), so
+       it is refused with START_REFUSED on every edge that sees the reset.
+     - The patched top-level testbench's run ``core_reset_start``: resets of
+       three, four and five cycles placed so that the START's edge is the
+       only or the first ``clk_cfg`` edge that sees them, STATUS read on that
+       edge and the next, and a whole job after the three-cycle reset. Seen
+       to fail before the mend (26 errors, ``JOB_CYCLES`` 0x28E0 where
+       0x28E1 was due).
+     - closed: release 1.2.2 run, the changed and recovered tops' bench
+       groups pass with the run (15 items each); ``make eco_bench`` 24 of 24
+   * - R8-2
+     - The same cause elsewhere: a decision taken on a copy, one edge old, of
+       a reset or of a core level.
+     - risk
+     - Read every registered copy of the core reset and of the core's levels
+       in the register block (``core_reset_q``, ``busy_q``, ``ack_q``), the
+       sequencer (``request_q``, ``ack_q``), the job timer (``ack_q``) and the
+       reset controller. ``core_reset_q`` now only drives STATUS.CORE_RESET,
+       whose read returns the value before its edge as every register read
+       does. ``busy_q`` and ``ack_q`` make BUSY, so a START on the edge on
+       which BUSY falls is refused, as the interface states. The sequencer
+       takes a START only while the request stands on two edges, so a request
+       withdrawn by a configuration reset is never acted on. ABORTED is judged
+       on the reset as seen on its own edge. None of these takes an action
+       that the interface forbids.
+     - Reading of the RTL named here; no formal proof.
+     - closed: no second case found
+   * - R8-3
+     - The unread-input allowance of every top configuration named
+       ``axi_wdata[2*]`` and ``axi_wdata[3*]``, which also match bits 2 and
+       3, which the register block reads. The structure check would have
+       passed a netlist that left either bit unread.
+     - fault
+     - Bits 16 to 31 are named one by one.
+     - Sign-off ``structure`` of the three top configurations.
+     - closed: release 1.2.2 run, ``structure`` passes on the changed and
+       recovered tops
+   * - R8-4
+     - CI built the changed top and both recovered levels but judged no slack
+       on them, so a change that left negative setup or hold slack passed.
+     - fault
+     - ``scripts/ci_gate.py`` gates the final stage of every layout that CI
+       builds, at both corners, and a level built by a change stage names
+       the route report that its stage writes.
+     - ``make ci``; the gate seen to fail on a changed top's final log with
+       -1.5 ps of hold at the fast corner, on a missing route report and on
+       an unparsed one.
+     - closed: ``.ci/run`` on de4ceb6 gated all five layouts and passed
+   * - R8-5
+     - ``ID`` reads 0x0FE10101 in release 1.2.2 as in releases 1.1 to 1.2.1,
+       so software cannot tell by ``ID`` whether a START on an edge that sees
+       the core reset is refused.
+     - note
+     - None in this release: the change's RTL fixes ``ID``. The interface
+       states which releases take such a START.
+     - *Crowfoot-OFE interface*, section Registers.
+     - open
