@@ -127,8 +127,9 @@ Lane mutant proofs: the three controls differed in step 19 after 51, 80 and
 CI
 --
 
-``.ci/run`` on de4ceb6 passed in 1,387 s beside the release call. Its new
-gates read:
+``.ci/run`` on de4ceb6 passed in 1,387 s beside the release call, and alone
+from a fresh clone of e86b4b8 (records and documents after de4ceb6), with an
+empty home folder, in 1,185 s. Its new gates read:
 
 ::
 
@@ -153,4 +154,3 @@ Not checked
 * The core reset windows are checked at one-cycle steps, not at every phase
   within a cycle.
 * A flat drop analysis of both levels.
-* ``.ci/run`` was not run alone on this release; it ran beside the call.
