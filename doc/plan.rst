@@ -361,7 +361,9 @@ the RVT XOR2 and XNOR2 (Flow to sign-off correlation for power recovery,
 section Before and after the correction). The stage's margins are sign-off's
 worst slack of release 1.1 (tile setup +5.1 ps and hold +3.8 ps, top setup
 +13.2 ps and hold +7.6 ps) plus 2 ps for setup and 7 ps for hold: tile 7.1 and
-10.8 ps, top 15.2 and 14.6 ps. The final stage of the recovered levels uses
+10.8 ps, top 15.2 and 14.6 ps. The top's margins stay at these values on the changed
+top of release 1.2.2, whose worst slack is +12.2 ps setup and +7.2 ps hold, so
+they are 1.0 and 0.4 ps stricter than the same derivation from it. The final stage of the recovered levels uses
 the same extraction, so their views, handoff and the flat timing read the
 slack that the stage left; the released levels keep the router's. The
 project's flat timing and clock-tree checks read sign-off's own netlists and
