@@ -218,21 +218,21 @@ Configuration reset alone (``rst_cfg_n``)
    finishes with its latched parameters. BUSY follows the core's own busy level,
    which is sampled again after the reset, and a START is refused until that
    level has been sampled. The level is sampled on the second ``clk_cfg`` edge
-   after ``F``, before the first write after the reset can be performed, so the
-   first START is judged on the core's real busy level. An event that the register block would take on an
-   edge on which its synchronised reset is asserted is lost; for a DONE,
-   ``JOB_CYCLES`` then stays 0. At the ports: with ``F`` the first ``clk_cfg``
-   edge that sees ``rst_cfg_n`` high, an event that the register block would
-   take on ``F``, on the ``clk_cfg`` edge after it, or while ``rst_cfg_n`` is
-   low, is lost; one taken on the second ``clk_cfg`` edge after ``F`` or later
-   is set. A DONE whose edge ``D`` (section Job cycles) is ``F`` or the
-   ``clk_cfg`` edge after it is thus lost, and one whose ``D`` is later sets DONE
-   and ``JOB_CYCLES``. A rise of ``rst_cfg_n`` within a flip-flop's setup and
-   hold window of an edge is seen on that edge or on the next. ``JOB_CYCLES``
-   returns to 0. A job that runs
-   through the reset and ends with DONE after it sets ``JOB_CYCLES`` to its
-   whole count, from the START that the core took before the reset. It is
-   never written with part of a count.
+   after ``F``, the first ``clk_cfg`` edge that sees ``rst_cfg_n`` high, before
+   the first write after the reset can be performed, so the first START is
+   judged on the core's real busy level. An event that the register block would
+   take on an edge on which its synchronised reset is asserted is lost; for a
+   DONE, ``JOB_CYCLES`` then stays 0. At the ports, an event that the register
+   block would take on ``F``, on the ``clk_cfg`` edge after it, or while
+   ``rst_cfg_n`` is low, is lost; one taken on the second ``clk_cfg`` edge
+   after ``F`` or later is set. A DONE whose edge ``D`` (section Job cycles) is
+   ``F`` or the ``clk_cfg`` edge after it is thus lost, and one whose ``D`` is
+   later sets DONE and ``JOB_CYCLES``. A rise of ``rst_cfg_n`` within a
+   flip-flop's setup and hold window of an edge is seen on that edge or on the
+   next. ``JOB_CYCLES`` returns to 0. A job that runs through the reset and ends
+   with DONE after it sets ``JOB_CYCLES`` to its whole count, from the START
+   that the core took before the reset. It is never written with part of a
+   count.
 
 START and BUSY
 --------------
@@ -339,11 +339,12 @@ the section Job sequence.
 Stream rates
 ------------
 
-Frame beats are taken on consecutive cycles. Each initial-flow beat is written
-into the tiles as two state words, so ``isp_ready`` is low for one cycle after
-each flow beat that the intake keeps. ``isp_ready`` stays high between the
-packets of one load phase, and falls in the cycle after the last beat of the
-last packet of the load phase is taken.
+Frame beats are taken on consecutive cycles. Each initial-flow beat that the
+intake keeps, the one that ends a short packet included, is written into the
+tiles as two state words, so ``isp_ready`` is low in the cycle after it.
+Otherwise ``isp_ready`` stays high between the packets of one load phase, and
+falls in the cycle after the last beat of the last packet of the load phase is
+taken.
 
 The NPU output loads a new beat in the cycle after the previous one is taken,
 so with ``npu_ready`` held high the flow leaves at one beat every other cycle,
